@@ -433,8 +433,16 @@ A receiver applies only the slots whose valid bits are set. An empty slot has
 id 0, data 0 and its valid bit clear. The valid bits and the count are covered
 by the check, as all of beat 0 is.
 
+The beat counter starts with reset: the first cell boundary is edge ``e+12``
+after a reset released at ``e+5``, so the first beat 0 reaches ready links at
+``e+16``. While broadcasting is enabled a cell is sent at every boundary, with
+no valid slot if nothing is pending and refresh is disabled. The sequence
+field of the first cell after reset is 0. Between cells, and while
+broadcasting is disabled, the stream data holds its last value.
+
 Packing. At each cell boundary the packer takes the segments for the cell
-and their values from the bitmap as it stands then. A segment that changes
+and their values from the bitmap as it stands then. The summary of beat 7 is
+taken from the same snapshot. A segment that changes
 after it is taken becomes pending again and goes in a later cell.
 
 - With refresh enabled, slot C carries the next segment of the refresh
@@ -443,13 +451,14 @@ after it is taken becomes pending again and goes in a later cell.
   and A and B take other segments.
 - With refresh disabled, slots A, B and C all take pending segments.
 - Pending segments are taken in round-robin order: the search starts after
-  the last segment taken by a slot A, B or C from the pending set, and goes
-  up from there, modulo 16. Slots are filled in order A, B, C; unused ones
-  are empty.
+  the last segment taken by a slot A, B or C from the pending set (at segment
+  0 after reset), and goes up from there, modulo 16. Slots are filled in
+  order A, B, C; unused ones are empty.
 
 The refresh sequence is 17 cells long: segments 0 to 15 and then one repeat,
 and the repeated segment moves on by one with every pass (0 in the first pass
-after reset, then 1, and so on). A link that carries every ``k``-th cell, for
+after reset, then 1, and so on). The sequence advances only with cells that
+carry a refresh slot, so it pauses while refresh is disabled. A link that carries every ``k``-th cell, for
 any ``k`` from 1 to 16, therefore receives every segment, because 17 is prime.
 With full change load every segment is sent again within 17 cells
 (136 cycles).
@@ -486,7 +495,8 @@ Register port
      - Acknowledge, registered in ``reg_clk``.
    * - ``reg_rdata[31:0]``
      - out
-     - Read data, valid while ``reg_ack`` is high, registered in ``reg_clk``.
+     - Read data, valid while ``reg_ack`` is high and 0 while it is low,
+       registered in ``reg_clk``.
 
 The handshake is four-phase: ``reg_req`` rises, ``reg_ack`` rises, ``reg_req``
 falls, ``reg_ack`` falls. A new request may start once ``reg_ack`` is low.

@@ -1,0 +1,226 @@
+Champagne-FCU design review
+===========================
+
+The plan of the block was reviewed before design work began, by readers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it step by step (pin counts against the
+floorplan, timing budgets across boundaries, the clock and power plans, and
+the hazards of the design), recomputed its budgets, and reported only faults
+that they could show with a failing case. R1 to R10 come from that review.
+R11 to R13 come from a second review of the plan and the requirements,
+made the same way and by reading alone. The fixes are part of the Champagne-FCU specification and the
+Champagne-FCU interface.
+
+.. Run names, defined once
+
+.. |workload| replace:: ``test=workload``
+.. |latency| replace:: ``test=latency``
+.. |stalls| replace:: ``test=stalls``
+.. |receive| replace:: ``test=receive``
+.. |refresh| replace:: ``test=refresh``
+.. |thresholds| replace:: ``test=thresholds``
+.. |ageing| replace:: ``test=ageing``
+.. |registers| replace:: ``test=registers``
+.. |resets| replace:: ``test=resets``
+.. |floorplan| replace:: ``make check-floorplan``
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With ``tx_ready`` registered at the pin, the pattern 1, 1, 0, 1, 1 in
+       mid-cell loses the beat offered in the stall cycle and sends the next
+       beat twice, with no drop counted.
+     - high
+     - ``tx_ready`` is not registered. It drives the output register enable,
+       the read position and the start decision in the same cycle.
+     - |stalls|, each offered cell checked beat by beat
+   * - R2
+     - The peer summary sat in beat 0 but was applied after the check in
+       beat 7, and reached lookups 8 to 9 cycles after its beat (limit 6).
+     - high
+     - The summary moved to beat 7 ``[7:0]``, under a 24-bit check in
+       ``[31:8]``, and is seen by lookups two cycles after beat 7.
+     - |latency|, beat to lookup for reachability beats and summaries
+   * - R3
+     - A link drops the only cell that carries a change to segment 9 while
+       three or more other segments change in each cell. Pending segments
+       fill all slots, refresh never runs, and the peer keeps the stale
+       value.
+     - high
+     - While refresh is enabled, slot C always carries the refresh sequence
+       (now 17 cells, see R12).
+     - |refresh|, one link stalled across a change under full change load
+   * - R4
+     - One stall cycle in cell N-1 left a beat in the 8-beat buffer of the
+       link when cell N started. Cell N was dropped on that link, and its
+       change missed the 20-cycle limit there.
+     - high
+     - The buffers of the links were replaced by a shared store of the last
+       two cells with a read position per link. A cell whose beats were
+       overwritten under the link is sent with an inverted check. The start
+       rule of R13 completes the fix.
+     - |stalls| (offered, dropped and invalidated cells against the model),
+       |latency|
+   * - R5
+     - All 16 links stalled at a cell boundary drop 16 cells in one cycle,
+       and stray beats on 16 links make 16 errors, against one event per
+       cycle on ``st_drop`` and ``st_rx_error``.
+     - medium
+     - Both ports carry a 5-bit count per cycle (0 to 16), which the top adds
+       to its counters.
+     - |stalls| with all links stalled, |receive| with stray beats on all
+       links, counters read through the register port
+   * - R6
+     - 1,848 pins alternating between M3 and M5 at three tracks each needed
+       133 um of M5 on a 130 um edge, leaving no room for the lookup group.
+     - high
+     - M3 pins two tracks apart and M5 pins three apart (about 20 pins per
+       um), M5 straps kept out of the pin band, link columns of about 7 um.
+     - |floorplan| (side, order, layer, spacing), global-route congestion
+       map of the tile at the pin edge
+   * - R7
+     - About 14,900 block port buffers take the top to about 28,900 cells and
+       the block to about 237,000 against 222,000, and add about 35 ps to
+       each outer-edge path.
+     - medium
+     - Dropping the buffers is not possible, because sign-off requires a
+       buffer at each switching port and a tile pin does not count. The top
+       estimate is corrected, and the tile is built to outer-edge budgets
+       40 ps tighter than the block.
+     - timing and electrical sign-off of the top, flat timing script on the
+       block port paths
+   * - R8
+     - From a random power-up state, reset holds receive and the tick idle,
+       the clock gates of the mask rows and bitmap segments stay closed, and
+       the first lookups and cells after reset carry random values.
+     - high
+     - The reset is ORed into the enable of each clock gate in front of state
+       that must be reset, and the minimum reset length covers the gate.
+     - four-state reset simulation, |resets| with a lookup in the first
+       cycle after reset
+   * - R9
+     - Pending at edge 4, up to 8 edges to the cell boundary and four
+       registers make 16 edges from depth to cell, not the 15 planned.
+     - low
+     - The pipeline table gives 16. The four spare edges are now taken by
+       the start rule of R13.
+     - |latency|, depth to cell
+   * - R10
+     - From a clock pin on the west edge the longest trunk to a tile clock
+       pin is about 500 um, about 225 ps with LVT buffers on M6, against the
+       245 ps share of the top.
+     - low
+     - ``core_clk`` enters at the middle of the north edge, in the centre
+       channel, which cuts the longest trunk to about 300 um. The trunk uses
+       LVT buffers on M6 and M7 under a non-default rule.
+     - clock insertion and skew script, at both levels and flat
+   * - R11
+     - With refresh on and few pending segments, slots A and B are empty and
+       the count is 1. A peer applies slot A (zero-filled, clearing
+       segment 0) and ignores slot C.
+     - high
+     - Slot valid bits in beat 0 ``[9:7]``, covered by the check. Receivers
+       apply only the marked slots.
+     - |refresh|, |workload| (the peer view of the testbench applies only
+       valid slots)
+   * - R12
+     - A link with ``tx_ready`` high every other cycle carries every second
+       cell, and a 16-cell refresh order gives it only the odd or only the
+       even segments.
+     - high
+     - The refresh sequence is 17 cells, segments 0 to 15 and one repeat
+       that moves on with each pass. 17 is prime, and a link that carries
+       one cell in ``k`` (``k`` from 2 to 16) receives all segments. The
+       refresh bound becomes 17 cells (136 cycles).
+     - |stalls| with periodic ready patterns
+   * - R13
+     - After scattered stalls a link trails by 15 beats, never catches up,
+       and each later change reaches it at 30 cycles against the 20-cycle
+       limit.
+     - high
+     - At a cell boundary a link starts a cell only if at most five of its
+       beats are stored (beat 0 of cell ``m`` loaded by edge ``8m + 5``).
+       Otherwise it waits for the next beat 0 and the skipped cell counts as
+       dropped. A started cell is at most five beats behind, and latency is
+       at most 16 + 4 = 20.
+     - |stalls|, latency measured after stalls
+
+Not taken as faults
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 43 22
+
+   * - Case
+     - Reason
+     - Covered by
+   * - A race between ``reg_ack`` and a core reset
+     - The ``reg_clk`` side checks a synchronized core-reset flag before it
+       acknowledges, which meets both the rule that no port accepts a
+       transfer in reset and the rule that an interrupted access stays
+       pending.
+     - |resets|, with a reset in each cycle of a transfer
+   * - Four copies of the thresholds in each tile
+     - The plan keeps one copy per priority and splits it only where placed
+       timing needs it.
+     - placed timing of the tile, |thresholds|
+
+Runs and checks
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run or check
+     - What it exercises
+   * - |workload|
+     - The power-virus workload, in which all queues cross thresholds, all
+       links receive at full rate and the bitmap changes with each cell. It
+       prints the throughput and latency figures and gives the activity.
+   * - |latency|
+     - Depth to cell, received beat to lookup, and lookup latency.
+   * - |stalls|
+     - Transmit stalls (random, in each beat position, long, all links of a
+       tile at a cell boundary), ready in one cycle of ``k``, and latency on
+       links that stalled before.
+   * - |receive|
+     - Malformed and interrupted receive cells, stray beats on all links of
+       a tile in one cycle, and groups at or above ``NUM_GROUPS``.
+   * - |refresh|
+     - Refresh under full change load with one stalled link.
+   * - |thresholds|
+     - Threshold writes in traffic, including ``off`` above ``on``.
+   * - |ageing|
+     - Ticks, beats at the edge of a tick, interval writes, and a pending
+       segment that is also the refresh segment.
+   * - |registers|
+     - Register map, unmapped and misaligned addresses, control bits and
+       counters.
+   * - |resets|
+     - Each reset alone and both together at minimum length, in traffic and
+       in each cycle of a register transfer, with accesses in the first cycle
+       after each reset.
+   * - |floorplan|
+     - Utilization, pin sides, order, layers and spacing, keep-outs, chains
+       and routing layers of the placed design.
+   * - Flat timing script
+     - Timing across the hierarchy in both modes and at both corners,
+       including the block port paths.
+   * - Four-state reset simulation
+     - No control output is unknown after reset.
+   * - Clock insertion and skew script
+     - Insertion and skew at the tile, at the top and flat.
+   * - Global-route congestion map of the tile
+     - Congestion at the pin edge.
