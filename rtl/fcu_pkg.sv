@@ -10,6 +10,10 @@ package fcu_pkg;
   localparam int NUM_QUEUES = NUM_LINKS * NUM_PRIOS;
   localparam int NUM_LOOKUPS = 4;
   localparam int NUM_SEGMENTS = 2 * NUM_TILES;
+  localparam int GROUPS_PER_BASE = 8;
+  localparam int NUM_BASES = (NUM_GROUPS + GROUPS_PER_BASE - 1) / GROUPS_PER_BASE;
+  localparam int CELL_BEATS = 8;
+  localparam int STORE_BEATS = 2 * CELL_BEATS;
 
   // widths
   localparam int DEPTH_W = 10;

@@ -1,0 +1,18 @@
+// Clock gate
+
+module fcu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Instantiate the library's gate, because synthesis builds a written one as a plain latch and AND
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
