@@ -1,0 +1,79 @@
+# Champagne-FCU block
+include = "signoff/fcu_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fcu_top/synth/fcu_top.v"
+def = "build/fcu_top/final/fcu_top.def"
+gds = "build/fcu_top/final/fcu_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fcu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fcu_top.shift.sdc"]
+
+# Hardened tile, from its own layout
+[[macro]]
+name = "fcu_tile"
+lef = "build/fcu_tile/views/fcu_tile.lef"
+gds = "build/fcu_tile/final/fcu_tile.gds"
+lib = { slow = "build/fcu_tile/views/fcu_tile_SS.lib", typical = "build/fcu_tile/views/fcu_tile_TT.lib", fast = "build/fcu_tile/views/fcu_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+# Scan chains, registered at the block's pins
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["core_clk", "rst_n", "scan_en"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+stages = 3
+reason = "asynchronous core reset pin, synchronized in core_clk by three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous register port reset pin, synchronized in reg_clk by two stages"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level*"]
+reason = "request level of the register port, synchronized into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.done_level*", "u_reg_port.core_ready*"]
+reason = "completion and the core's reset state, synchronized into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_we*", "u_reg_port.request_addr*", "u_reg_port.request_wdata*"]
+reason = "request fields, held from the request's rise until its completion; core_clk loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_hold*"]
+reason = "read data, written with the completion and held until the next request; reg_clk loads it only on the synchronized completion"
