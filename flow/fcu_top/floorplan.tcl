@@ -1,0 +1,278 @@
+# Top floorplan
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the design
+read_views
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC)
+set block [ord::get_db_block]
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+  return [ord::microns_to_dbu $microns]
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc pin_layer {iterm} {
+  return [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+}
+
+proc on_track {x layer} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  return [expr {[lsearch -exact -integer [$grid getGridX] [dbu $x]] >= 0}]
+}
+
+# Make a region of the given boxes, in microns, with a group of the same name
+proc add_region {name type boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  foreach box $boxes {
+    lassign [lmap value $box {dbu $value}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  return [odb::dbGroup_create $region $name]
+}
+
+# Number the tiles by the block links that they serve
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_cell} {
+    continue
+  }
+  dict set tiles [tile_index $inst] $inst
+}
+if {[dict size $tiles] != 2 * $tiles_per_row} {
+  error "found [dict size $tiles] tiles"
+}
+puts "tiles: [lmap t [lsort -integer [dict keys $tiles]] {[dict get $tiles $t] getName}]"
+
+# Size the die from the tile
+set master [[ord::get_db] findMaster $tile_cell]
+set tile_width [microns [$master getWidth]]
+set tile_height [microns [$master getHeight]]
+set row_height [microns [[[[ord::get_db] findMaster $tap_cell] getSite] getHeight]]
+set tile_rows [expr {int(ceil($tile_height / $row_height - 1e-6))}]
+set band_height [expr {$band_rows * $row_height}]
+
+set tile_pitch [expr {ceil(($tile_width + $channel_width) / $tile_step - 1e-6) * $tile_step}]
+set columns {}
+for {set column 0} {$column < $tiles_per_row} {incr column} {
+  lappend columns [expr {[snap $edge_margin $tile_step] + $column * $tile_pitch}]
+}
+set die_width [expr {ceil(([lindex $columns end] + $tile_width + $edge_margin) / $tile_step) * $tile_step}]
+
+set south_y [expr {$core_margin + $band_height}]
+set spine_bottom [expr {$south_y + $tile_rows * $row_height}]
+set spine_top [expr {$spine_bottom + $spine_rows * $row_height}]
+set north_band [expr {$spine_top + $tile_rows * $row_height}]
+set north_y [expr {$north_band - $tile_height}]
+set core_top [expr {$north_band + $band_height}]
+set die_height [expr {$core_top + $core_margin}]
+
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "die %.3f x %.3f um, tile %.3f x %.3f um, channels %.3f um, spine %.3f um, bands %.3f um" \
+  $die_width $die_height $tile_width $tile_height [expr {$tile_pitch - $tile_width}] \
+  [expr {$north_y - $south_y - $tile_height}] $band_height]
+
+# Place the north row as drawn and the south row mirrored, outer edges at the bands
+dict for {index inst} $tiles {
+  set x [lindex $columns [expr {$index % $tiles_per_row}]]
+  if {$index < $tiles_per_row} {
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# Cut the rows around the tiles and add taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Place each outer port at the x of the tile pin that it serves, on that pin's layer
+set outer_pins 0
+set off_track 0
+foreach inst [dict values $tiles] {
+  set tile_box [$inst getBBox]
+  set north [expr {[$inst getOrient] eq "R0"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isSpecial] || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {$north && [$pin yMax] != [$tile_box yMax] || !$north && [$pin yMin] != [$tile_box yMin]} {
+      continue
+    }
+    set layer [pin_layer $iterm]
+    set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    if {![on_track $x $layer]} {
+      incr off_track
+    }
+    set y [expr {$north ? $die_height : 0}]
+    set port [lindex [$net getBTerms] 0]
+    place_pin -pin_name [$port getName] -layer $layer -location [list $x $y] -force_to_die_boundary
+    set port_box [$port getBBox]
+    if {[$port_box xMin] + [$port_box xMax] != [$pin xMin] + [$pin xMax]} {
+      incr off_track
+    }
+    incr outer_pins
+  }
+}
+puts "outer pins: $outer_pins aligned with tile pins, $off_track off the top's tracks"
+if {$off_track > 0} {
+  error "tile pins off the top's tracks"
+}
+
+# Bring the clock in at the middle of the north edge, in the channel between tiles 1 and 2
+set left [[[dict get $tiles 1] getBBox] xMax]
+set right [[[dict get $tiles 2] getBBox] xMin]
+set clock_x [microns [expr {($left + $right) / 2}]]
+place_pin -pin_name core_clk -layer $clock_layer -location [list $clock_x $die_height] -force_to_die_boundary
+
+# Put the register port, resets and scan ports on the west edge at the spine
+place_pins -hor_layers $west_layers -ver_layers M5 \
+  -exclude top:* -exclude bottom:* -exclude right:* \
+  -exclude left:0-[format %.3f $spine_bottom] -exclude left:[format %.3f $spine_top]-[format %.3f $die_height]
+
+# Fence the bands between the tiles and the north and south edges for the port buffers
+set core_right [expr {$die_width - $core_margin}]
+add_region port_band EXCLUSIVE [list \
+  [list $core_margin $core_margin $core_right $south_y] \
+  [list $core_margin $north_band $core_right $core_top]]
+
+# Keep each station's registers in the spine half under the tile pins that they serve
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+dict for {index inst} $tiles {
+  set pattern [format $station_cells $index]
+  set members {}
+  foreach cell [$block getInsts] {
+    if {[string match $pattern [$cell getName]]} {
+      lappend members $cell
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no cells match $pattern"
+  }
+
+  # Span the spine pins that only the top's own cells meet, leaving out ports and scan links between tiles
+  set tile_box [$inst getBBox]
+  set edge [expr {$index < $tiles_per_row ? [$tile_box yMin] : [$tile_box yMax]}]
+  set low [$tile_box xMax]
+  set high [$tile_box xMin]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [$iterm getBBox]
+    if {$net eq "NULL" || [$iterm isSpecial] || [llength [$net getBTerms]]} {
+      continue
+    }
+    if {[$pin yMin] != $edge && [$pin yMax] != $edge} {
+      continue
+    }
+    set blocks 0
+    foreach load [$net getITerms] {
+      incr blocks [[[$load getInst] getMaster] isBlock]
+    }
+    if {$blocks == 1 && [llength [$net getITerms]] > 1} {
+      set low [expr {min($low, [$pin xMin])}]
+      set high [expr {max($high, [$pin xMax])}]
+    }
+  }
+  set low [expr {[microns $low] - $station_margin}]
+  set high [expr {[microns $high] + $station_margin}]
+  if {$index < $tiles_per_row} {
+    set box [list $low $spine_middle $high [microns $edge]]
+  } else {
+    set box [list $low [microns $edge] $high $spine_middle]
+  }
+  set group [add_region station_$index INCLUSIVE [list $box]]
+  foreach cell $members {
+    $group addInst $cell
+  }
+  puts [format "station %d: %d registers over x %.1f to %.1f um" $index [llength $members] $low $high]
+}
+
+# Keep the reg_clk registers of the register port at the west end of the spine, beside its pins
+set group [add_region register_port INCLUSIVE [list \
+  [list $core_margin $spine_bottom [expr {$core_margin + $register_port_width}] $spine_top]]]
+set members [get_cells [all_registers -clock [get_clocks reg_clk] -cells]]
+foreach cell $members {
+  $group addInst [$block findInst [get_full_name $cell]]
+}
+puts "register port: [llength $members] reg_clk registers"
+
+# Power grid
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+
+# Run M7 straps through the gaps between the tile pins, so that their vias to the rails
+# in the bands and the spine stay clear of every pin
+set spans {}
+foreach inst [dict values $tiles] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      set pin [$iterm getBBox]
+      lappend spans [list [microns [$pin xMin]] [microns [$pin xMax]]]
+    }
+  }
+}
+set spans [lsort -real -index 0 $spans]
+set straps {}
+set free_from 0.0
+foreach span [concat $spans [list [list $die_width $die_width]]] {
+  lassign $span low high
+  set gap [expr {$low - $free_from}]
+  if {$gap >= 2 * $m7_width + 4 * $m7_clearance} {
+    lappend straps [expr {$free_from + $gap / 4}] [expr {$low - $gap / 4}]
+  } elseif {$gap >= $m7_width + 2 * $m7_clearance} {
+    lappend straps [expr {($free_from + $low) / 2}]
+  }
+  set free_from [expr {max($free_from, $high)}]
+}
+set net VDD
+foreach x $straps {
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -nets $net -number_of_straps 1 \
+    -pitch $die_width -offset [expr {$x - $core_margin}]
+  set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+}
+puts "M7 straps: [llength $straps]"
+
+# Lay M8 and M9 in pairs of VDD and VSS straps, one pair centred on each bump row and column
+foreach layer {M8 M9} {
+  set start [expr {fmod($bump_offset - $upper_shift - $core_margin, $upper_pitch)}]
+  add_pdn_stripe -grid top -layer $layer -width $upper_width -pitch $upper_pitch \
+    -spacing [expr {2 * $upper_shift - $upper_width}] -offset $start -starts_with POWER
+}
+
+# Spread the V6 and V8 cuts, because the default arrays of pdngen break the kit's cut spacing there
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the M7 straps to the M6 supply pins of the tiles
+define_pdn_grid -name tiles -macro -cells $tile_cell -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+save_stage floorplan
