@@ -34,6 +34,7 @@ module fcu_reg_port (
 
   logic        request_sync;
   logic        command_take;
+  logic        read_valid;
   logic        done_level;
   logic        core_ready;
   logic [31:0] read_hold;
@@ -107,17 +108,21 @@ module fcu_reg_port (
   );
 
   // Take a new request, execute it in the next cycle, and hold done until the request falls
-  assign command_take = request_sync & ~done_level & ~command_valid;
+  // The read word is registered where it is read and reaches read_data one cycle after the execution,
+  // so done is raised one cycle later still and no new request is taken before then.
+  assign command_take = request_sync & ~done_level & ~command_valid & ~read_valid;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;
       command_valid <= 1'b0;
+      read_valid <= 1'b0;
       done_level <= 1'b0;
     end else begin
       core_ready <= 1'b1;
       command_valid <= command_take;
-      done_level <= request_sync & (done_level | command_valid);
+      read_valid <= command_valid;
+      done_level <= request_sync & (done_level | read_valid);
     end
   end
 
@@ -136,7 +141,7 @@ module fcu_reg_port (
   // Keep the read data for the reg_clk side
   // It is left out of the reset, because every read writes it before the acknowledge samples it.
   always_ff @(posedge core_clk) begin
-    if (command_valid) begin
+    if (read_valid) begin
       read_hold <= read_data;
     end
   end

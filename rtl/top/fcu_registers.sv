@@ -9,16 +9,16 @@ module fcu_registers (
   input  logic         command_we,
   input  logic [15:0]  command_addr,
   input  logic [31:0]  command_wdata,
-  output logic [31:0]  read_data,
 
-  // counters and station words
+  // counters and station reads
   input  logic [31:0]  cell_count,
   input  logic [31:0]  segment_count,
-  input  logic [255:0] station_words,
   output logic [7:0]   read_bitmap,
   output logic [7:0]   read_drop,
   output logic [7:0]   read_error,
   output logic [1:0]   read_word,
+  input  logic [31:0]  read_chain_in,
+  output logic [31:0]  read_chain_out,
 
   // settings
   output logic         broadcast_enable,
@@ -46,7 +46,8 @@ module fcu_registers (
   logic [3:0]  thr_index;
   logic [9:0]  threshold [16];
   logic [31:0] id_word;
-  logic [31:0] station_word;
+  logic [31:0] central_word;
+  logic [31:0] read_part;
 
   // Decode the address
   assign aligned = command_addr[1:0] == 2'b00;
@@ -62,11 +63,11 @@ module fcu_registers (
   assign write = command_valid && command_we;
   assign thr_index = command_addr[5:2];
 
-  // Address the stations
+  // Address the stations in the cycle that executes the command
   for (genvar t = 0; t < 8; t++) begin : g_station_read
-    assign read_bitmap[t] = hit_bitmap && command_addr[6:4] == 3'(t);
-    assign read_drop[t] = hit_drop && command_addr[4:2] == 3'(t);
-    assign read_error[t] = hit_error && command_addr[4:2] == 3'(t);
+    assign read_bitmap[t] = command_valid && hit_bitmap && command_addr[6:4] == 3'(t);
+    assign read_drop[t] = command_valid && hit_drop && command_addr[4:2] == 3'(t);
+    assign read_error[t] = command_valid && hit_error && command_addr[4:2] == 3'(t);
   end
 
   assign read_word = command_addr[3:2];
@@ -120,22 +121,26 @@ module fcu_registers (
     end
   end
 
-  // Gather the read data
+  // Select the word of a central register
   assign id_word = {ID_CODE, 8'(NUM_GROUPS), VERSION};
 
-  always_comb begin
-    station_word = '0;
-    for (int t = 0; t < 8; t++) begin
-      station_word = station_word | station_words[32*t +: 32];
+  assign central_word = ({32{hit_id}} & id_word)
+                      | ({32{hit_control}} & {30'h0, refresh_enable, broadcast_enable})
+                      | ({32{hit_age}} & {16'h0, age_interval})
+                      | ({32{hit_cell}} & cell_count)
+                      | ({32{hit_segment}} & segment_count)
+                      | ({32{hit_threshold}} & {22'h0, threshold[thr_index]});
+
+  // Register it at the edge that executes the command, as the stations do
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_part <= '0;
+    end else begin
+      read_part <= {32{command_valid}} & central_word;
     end
   end
 
-  assign read_data = ({32{hit_id}} & id_word)
-                   | ({32{hit_control}} & {30'h0, refresh_enable, broadcast_enable})
-                   | ({32{hit_age}} & {16'h0, age_interval})
-                   | ({32{hit_cell}} & cell_count)
-                   | ({32{hit_segment}} & segment_count)
-                   | ({32{hit_threshold}} & {22'h0, threshold[thr_index]})
-                   | station_word;
+  // Add it to the words of the eastern stations
+  assign read_chain_out = read_chain_in | read_part;
 
 endmodule

@@ -10,7 +10,8 @@ module fcu_sender (
   input  logic [3:0]   id_a,
   input  logic [3:0]   id_b,
   input  logic [3:0]   id_c,
-  input  logic [1535:0] slot_parts,
+  input  logic [191:0] west_slots,
+  input  logic [191:0] east_slots,
   input  logic [7:0]   summary,
   output logic         beat_valid,
   output logic         beat_sop,
@@ -56,13 +57,8 @@ module fcu_sender (
   // Count the valid slots
   assign slot_count = 2'(slot_valid[2]) + 2'(slot_valid[1]) + 2'(slot_valid[0]);
 
-  // Gather the slot values from the stations
-  always_comb begin
-    slot_data = '0;
-    for (int t = 0; t < 8; t++) begin
-      slot_data = slot_data | slot_parts[192*t +: 192];
-    end
-  end
+  // Join the slot values of the two halves of the spine
+  assign slot_data = west_slots | east_slots;
 
   // Capture the cell at the boundary
   always_ff @(posedge clk) begin

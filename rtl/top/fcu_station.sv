@@ -25,8 +25,10 @@ module fcu_station (
   input  logic [1:0]   select_a,
   input  logic [1:0]   select_b,
   input  logic [1:0]   select_c,
-  output logic [191:0] slot_part,
-  output logic [7:0]   level_fold,
+  input  logic [191:0] slot_chain_in,
+  output logic [191:0] slot_chain_out,
+  input  logic [7:0]   fold_chain_in,
+  output logic [7:0]   fold_chain_out,
 
   // stream and configuration from the centre
   input  logic         beat_valid,
@@ -42,7 +44,8 @@ module fcu_station (
   input  logic         read_drop,
   input  logic         read_error,
   input  logic [1:0]   read_word,
-  output logic [31:0]  read_part
+  input  logic [31:0]  read_chain_in,
+  output logic [31:0]  read_chain_out
 );
 
   logic         station_rst_n;
@@ -52,10 +55,13 @@ module fcu_station (
   logic [1:0]   segment_enable;
   logic [1:0]   segment_clk;
   logic [127:0] bitmap;
+  logic [191:0] slot_part;
   logic [7:0]   fold;
+  logic [7:0]   level_fold;
   logic [31:0]  drop_count;
   logic [31:0]  error_count;
   logic [31:0]  bitmap_word;
+  logic [31:0]  read_part;
 
   // Stage the reset for the tile and, matching the tile's own stage, for the station
   always_ff @(posedge clk) begin
@@ -112,6 +118,9 @@ module fcu_station (
   assign slot_part[127:64] = ({64{select_b[0]}} & bitmap[63:0]) | ({64{select_b[1]}} & bitmap[127:64]);
   assign slot_part[191:128] = ({64{select_c[0]}} & bitmap[63:0]) | ({64{select_c[1]}} & bitmap[127:64]);
 
+  // Add this station's share to the slots from the stations before it
+  assign slot_chain_out = slot_chain_in | slot_part;
+
   // Fold the level bits by priority and pair
   always_comb begin
     fold = '0;
@@ -128,6 +137,9 @@ module fcu_station (
     end
   end
 
+  // Add the fold to those of the stations before this one
+  assign fold_chain_out = fold_chain_in | level_fold;
+
   // Drop and error counters
   fcu_event_counter #(.STEP_W(5)) u_drop_counter (
     .clk   (clk),
@@ -143,9 +155,20 @@ module fcu_station (
     .count (error_count)
   );
 
-  // Select the word for a register read
+  // Register the word for a register read
+  // The read selects are high only in the cycle that executes an access, so the word is 0 at other times.
   assign bitmap_word = bitmap[32*read_word +: 32];
-  assign read_part = ({32{read_bitmap}} & bitmap_word) | ({32{read_drop}} & drop_count) | ({32{read_error}} & error_count);
+
+  always_ff @(posedge clk) begin
+    if (!station_rst_n) begin
+      read_part <= '0;
+    end else begin
+      read_part <= ({32{read_bitmap}} & bitmap_word) | ({32{read_drop}} & drop_count) | ({32{read_error}} & error_count);
+    end
+  end
+
+  // Add the word to those of the stations before this one
+  assign read_chain_out = read_chain_in | read_part;
 
   // Register the stream and the configuration for the tile
   always_ff @(posedge clk) begin

@@ -3,25 +3,17 @@
 module fcu_summary (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [63:0] level_folds,
+  input  logic [7:0]  west_fold,
+  input  logic [7:0]  east_fold,
   output logic [7:0]  summary
 );
 
-  logic [7:0] chip_fold;
-
-  // Combine the folds of the eight stations
-  always_comb begin
-    chip_fold = '0;
-    for (int t = 0; t < 8; t++) begin
-      chip_fold = chip_fold | level_folds[8*t +: 8];
-    end
-  end
-
+  // Join the folds of the two halves of the spine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       summary <= '0;
     end else begin
-      summary <= chip_fold;
+      summary <= west_fold | east_fold;
     end
   end
 

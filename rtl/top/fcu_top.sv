@@ -43,8 +43,6 @@ module fcu_top (
   logic [3:0]    id_a;
   logic [3:0]    id_b;
   logic [3:0]    id_c;
-  logic [1535:0] slot_parts;
-  logic [63:0]   level_folds;
   logic [7:0]    summary;
   logic          choose;
   logic          cell_start;
@@ -58,8 +56,7 @@ module fcu_top (
   logic          command_we;
   logic [15:0]   command_addr;
   logic [31:0]   command_wdata;
-  logic [31:0]   read_data;
-  logic [255:0]  station_words;
+  logic [31:0]   read_centre;
   logic [7:0]    read_bitmap;
   logic [7:0]    read_drop;
   logic [7:0]    read_error;
@@ -87,6 +84,14 @@ module fcu_top (
   logic [3:0]    cfg_thr_addr [8];
   logic [9:0]    cfg_thr_data [8];
   logic          cfg_age_tick [8];
+
+  // Chains along the spine
+  // Each is indexed by the station that drives it. Slots and folds run from each end of the spine to the
+  // centre, and read words from the east end to the register port at the west end, north before south in
+  // each column.
+  logic [191:0]  slot_chain [8];
+  logic [7:0]    fold_chain [8];
+  logic [31:0]   read_chain [8];
 
   // Resets
   fcu_reset_sync #(.STAGES(3)) u_core_reset_sync (
@@ -132,8 +137,10 @@ module fcu_top (
     .select_a        (select_a[1:0]),
     .select_b        (select_b[1:0]),
     .select_c        (select_c[1:0]),
-    .slot_part       (slot_parts[191:0]),
-    .level_fold      (level_folds[7:0]),
+    .slot_chain_in   ('0),
+    .slot_chain_out  (slot_chain[0]),
+    .fold_chain_in   ('0),
+    .fold_chain_out  (fold_chain[0]),
     .beat_valid      (beat_valid),
     .beat_sop        (beat_sop),
     .beat_data       (beat_data),
@@ -145,7 +152,8 @@ module fcu_top (
     .read_drop       (read_drop[0]),
     .read_error      (read_error[0]),
     .read_word       (read_word),
-    .read_part       (station_words[31:0])
+    .read_chain_in   (read_chain[5]),
+    .read_chain_out  (read_chain[0])
   );
 
   fcu_tile u_tile_0 (
@@ -203,8 +211,10 @@ module fcu_top (
     .select_a        (select_a[3:2]),
     .select_b        (select_b[3:2]),
     .select_c        (select_c[3:2]),
-    .slot_part       (slot_parts[383:192]),
-    .level_fold      (level_folds[15:8]),
+    .slot_chain_in   (slot_chain[4]),
+    .slot_chain_out  (slot_chain[1]),
+    .fold_chain_in   (fold_chain[4]),
+    .fold_chain_out  (fold_chain[1]),
     .beat_valid      (beat_valid),
     .beat_sop        (beat_sop),
     .beat_data       (beat_data),
@@ -216,7 +226,8 @@ module fcu_top (
     .read_drop       (read_drop[1]),
     .read_error      (read_error[1]),
     .read_word       (read_word),
-    .read_part       (station_words[63:32])
+    .read_chain_in   (read_centre),
+    .read_chain_out  (read_chain[1])
   );
 
   fcu_tile u_tile_1 (
@@ -274,8 +285,10 @@ module fcu_top (
     .select_a        (select_a[5:4]),
     .select_b        (select_b[5:4]),
     .select_c        (select_c[5:4]),
-    .slot_part       (slot_parts[575:384]),
-    .level_fold      (level_folds[23:16]),
+    .slot_chain_in   (slot_chain[7]),
+    .slot_chain_out  (slot_chain[2]),
+    .fold_chain_in   (fold_chain[7]),
+    .fold_chain_out  (fold_chain[2]),
     .beat_valid      (beat_valid),
     .beat_sop        (beat_sop),
     .beat_data       (beat_data),
@@ -287,7 +300,8 @@ module fcu_top (
     .read_drop       (read_drop[2]),
     .read_error      (read_error[2]),
     .read_word       (read_word),
-    .read_part       (station_words[95:64])
+    .read_chain_in   (read_chain[7]),
+    .read_chain_out  (read_chain[2])
   );
 
   fcu_tile u_tile_2 (
@@ -345,8 +359,10 @@ module fcu_top (
     .select_a        (select_a[7:6]),
     .select_b        (select_b[7:6]),
     .select_c        (select_c[7:6]),
-    .slot_part       (slot_parts[767:576]),
-    .level_fold      (level_folds[31:24]),
+    .slot_chain_in   ('0),
+    .slot_chain_out  (slot_chain[3]),
+    .fold_chain_in   ('0),
+    .fold_chain_out  (fold_chain[3]),
     .beat_valid      (beat_valid),
     .beat_sop        (beat_sop),
     .beat_data       (beat_data),
@@ -358,7 +374,8 @@ module fcu_top (
     .read_drop       (read_drop[3]),
     .read_error      (read_error[3]),
     .read_word       (read_word),
-    .read_part       (station_words[127:96])
+    .read_chain_in   ('0),
+    .read_chain_out  (read_chain[3])
   );
 
   fcu_tile u_tile_3 (
@@ -416,8 +433,10 @@ module fcu_top (
     .select_a        (select_a[9:8]),
     .select_b        (select_b[9:8]),
     .select_c        (select_c[9:8]),
-    .slot_part       (slot_parts[959:768]),
-    .level_fold      (level_folds[39:32]),
+    .slot_chain_in   (slot_chain[0]),
+    .slot_chain_out  (slot_chain[4]),
+    .fold_chain_in   (fold_chain[0]),
+    .fold_chain_out  (fold_chain[4]),
     .beat_valid      (beat_valid),
     .beat_sop        (beat_sop),
     .beat_data       (beat_data),
@@ -429,7 +448,8 @@ module fcu_top (
     .read_drop       (read_drop[4]),
     .read_error      (read_error[4]),
     .read_word       (read_word),
-    .read_part       (station_words[159:128])
+    .read_chain_in   (read_chain[0]),
+    .read_chain_out  (read_chain[4])
   );
 
   fcu_tile u_tile_4 (
@@ -487,8 +507,10 @@ module fcu_top (
     .select_a        (select_a[11:10]),
     .select_b        (select_b[11:10]),
     .select_c        (select_c[11:10]),
-    .slot_part       (slot_parts[1151:960]),
-    .level_fold      (level_folds[47:40]),
+    .slot_chain_in   (slot_chain[1]),
+    .slot_chain_out  (slot_chain[5]),
+    .fold_chain_in   (fold_chain[1]),
+    .fold_chain_out  (fold_chain[5]),
     .beat_valid      (beat_valid),
     .beat_sop        (beat_sop),
     .beat_data       (beat_data),
@@ -500,7 +522,8 @@ module fcu_top (
     .read_drop       (read_drop[5]),
     .read_error      (read_error[5]),
     .read_word       (read_word),
-    .read_part       (station_words[191:160])
+    .read_chain_in   (read_chain[1]),
+    .read_chain_out  (read_chain[5])
   );
 
   fcu_tile u_tile_5 (
@@ -558,8 +581,10 @@ module fcu_top (
     .select_a        (select_a[13:12]),
     .select_b        (select_b[13:12]),
     .select_c        (select_c[13:12]),
-    .slot_part       (slot_parts[1343:1152]),
-    .level_fold      (level_folds[55:48]),
+    .slot_chain_in   (slot_chain[2]),
+    .slot_chain_out  (slot_chain[6]),
+    .fold_chain_in   (fold_chain[2]),
+    .fold_chain_out  (fold_chain[6]),
     .beat_valid      (beat_valid),
     .beat_sop        (beat_sop),
     .beat_data       (beat_data),
@@ -571,7 +596,8 @@ module fcu_top (
     .read_drop       (read_drop[6]),
     .read_error      (read_error[6]),
     .read_word       (read_word),
-    .read_part       (station_words[223:192])
+    .read_chain_in   (read_chain[2]),
+    .read_chain_out  (read_chain[6])
   );
 
   fcu_tile u_tile_6 (
@@ -629,8 +655,10 @@ module fcu_top (
     .select_a        (select_a[15:14]),
     .select_b        (select_b[15:14]),
     .select_c        (select_c[15:14]),
-    .slot_part       (slot_parts[1535:1344]),
-    .level_fold      (level_folds[63:56]),
+    .slot_chain_in   (slot_chain[3]),
+    .slot_chain_out  (slot_chain[7]),
+    .fold_chain_in   (fold_chain[3]),
+    .fold_chain_out  (fold_chain[7]),
     .beat_valid      (beat_valid),
     .beat_sop        (beat_sop),
     .beat_data       (beat_data),
@@ -642,7 +670,8 @@ module fcu_top (
     .read_drop       (read_drop[7]),
     .read_error      (read_error[7]),
     .read_word       (read_word),
-    .read_part       (station_words[255:224])
+    .read_chain_in   (read_chain[3]),
+    .read_chain_out  (read_chain[7])
   );
 
   fcu_tile u_tile_7 (
@@ -698,7 +727,8 @@ module fcu_top (
   fcu_summary u_summary (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
-    .level_folds (level_folds),
+    .west_fold   (fold_chain[5]),
+    .east_fold   (fold_chain[6]),
     .summary     (summary)
   );
 
@@ -712,7 +742,8 @@ module fcu_top (
     .id_a             (id_a),
     .id_b             (id_b),
     .id_c             (id_c),
-    .slot_parts       (slot_parts),
+    .west_slots       (slot_chain[5]),
+    .east_slots       (slot_chain[6]),
     .summary          (summary),
     .beat_valid       (beat_valid),
     .beat_sop         (beat_sop),
@@ -729,14 +760,14 @@ module fcu_top (
     .command_we       (command_we),
     .command_addr     (command_addr),
     .command_wdata    (command_wdata),
-    .read_data        (read_data),
     .cell_count       (cell_count),
     .segment_count    (segment_count),
-    .station_words    (station_words),
     .read_bitmap      (read_bitmap),
     .read_drop        (read_drop),
     .read_error       (read_error),
     .read_word        (read_word),
+    .read_chain_in    (read_chain[6]),
+    .read_chain_out   (read_centre),
     .broadcast_enable (broadcast_enable),
     .refresh_enable   (refresh_enable),
     .age_interval     (age_interval),
@@ -769,7 +800,7 @@ module fcu_top (
     .command_we    (command_we),
     .command_addr  (command_addr),
     .command_wdata (command_wdata),
-    .read_data     (read_data)
+    .read_data     (read_chain[4])
   );
 
 endmodule
