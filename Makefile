@@ -23,8 +23,8 @@ TOP_NETLIST := $(TOP_SYNTH)/fcu_top.v
 TILE_EQUIV := build/fcu_tile/equiv
 
 # The netlist that the equivalence check proves, and the database that the early sign-off run reads
-TILE_EQ_NETLIST ?= $(TILE_NETLIST)
-TILE_EARLY ?= $(TILE_NETLIST)
+TILE_EQ_NETLIST ?= build/fcu_tile/place/fcu_tile.v
+TILE_EARLY ?= build/fcu_tile/place/fcu_tile.def
 TOP_EARLY ?= $(TOP_NETLIST)
 
 # Content stamps
@@ -43,7 +43,7 @@ ifeq ($(filter flow/top.mk,$(MAKEFILE_LIST)),)
 -include flow/top.mk
 endif
 
-.PHONY: all synth synth-tile synth-top lint bench equiv-tile early-tile early-top FORCE
+.PHONY: all ci synth synth-tile synth-top lint bench equiv-tile early-tile early-top FORCE
 FORCE:
 
 all: synth
@@ -81,3 +81,13 @@ early-tile: $$(TILE_EARLY)
 
 early-top: $$(TOP_EARLY)
 	signoff run signoff/fcu_top.toml --early $(TOP_EARLY) --out build/signoff/fcu_top.early
+
+# Checks of every landing: the bench at both levels, the tile through placement, its equivalence with the
+# RTL, the floorplan and scan targets, and the constraints of both levels before routing
+ci: bench
+	$(MAKE) place-tile
+	$(MAKE) equiv-tile
+	$(MAKE) check-floorplan-tile check-floorplan-tile-bad
+	$(MAKE) abstract-tile synth-top
+	$(MAKE) early-tile
+	$(MAKE) early-top
