@@ -1,0 +1,70 @@
+{
+  "top": "fcu_tile",
+  "files": [
+    "rtl/fcu_pkg.sv",
+    "rtl/common/fcu_clock_gate.sv",
+    "rtl/common/fcu_reset_sync.sv",
+    "rtl/common/fcu_sync.sv",
+    "rtl/tile/fcu_link_count.sv",
+    "rtl/tile/fcu_tx_link.sv",
+    "rtl/tile/fcu_cell_inject.sv",
+    "rtl/tile/fcu_mask_table.sv",
+    "rtl/tile/fcu_lookup.sv",
+    "rtl/tile/fcu_rx_link.sv",
+    "rtl/tile/fcu_cell_receive.sv",
+    "rtl/tile/fcu_depth_compare.sv",
+    "rtl/tile/fcu_status_builder.sv",
+    "rtl/tile/fcu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "fcu_tb",
+    "files": [
+      "rtl/top/fcu_event_counter.sv",
+      "rtl/top/fcu_station.sv",
+      "rtl/top/fcu_packer.sv",
+      "rtl/top/fcu_summary.sv",
+      "rtl/top/fcu_sender.sv",
+      "rtl/top/fcu_age_tick.sv",
+      "rtl/top/fcu_registers.sv",
+      "rtl/top/fcu_reg_port.sv",
+      "rtl/top/fcu_top.sv",
+      "tb/fcu_model_pkg.sv",
+      "tb/fcu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/fcu_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/fcu_tile.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
