@@ -63,3 +63,84 @@ set spine_cells {
   u_cell_receive.u_error_count.*
   u_depth_compare.threshold* u_depth_compare.write_*
 }
+
+# Timing scenes
+# Read each further corner's libraries into a scene of its own, the slow one already read, so that repair and
+# reports see every corner at once
+proc define_corner_scenes {corners} {
+  foreach corner [lrange $corners 1 end] {
+    read_corner_libs $corner
+  }
+  foreach corner $corners {
+    define_scene $corner -liberty [lmap lib [get_libs *_${corner}_*] {get_name $lib}]
+  }
+}
+
+# Report each corner's register clock latency, skew and slew, and how far the port registers lie from the mean
+proc report_clock_tree {stage corners} {
+  global clock_port scan_enable
+  set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] {get_full_name $port}] $scan_enable]
+  set port_registers {}
+  foreach cell [concat \
+    [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+  set lines [list [format "%-6s %8s %8s %8s %8s %8s %9s" corner min max mean skew slew port_off]]
+  foreach corner $corners {
+    set latencies {}
+    set slew 0.0
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+      set name [get_full_name $pin]
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+      if {![regexp "\\($clock_port \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        error "no rising arrival of $clock_port at $name"
+      }
+      dict set latencies $name [expr {($early + $late) / 2.0}]
+      with_output_to_variable text {report_slews -scenes $corner -digits 3 $pin}
+      regexp {\^ (\S+):(\S+) v (\S+):(\S+)} $text -> rise_min rise_max fall_min fall_max
+      set slew [expr {max($slew, $rise_max, $fall_max)}]
+    }
+    set values [dict values $latencies]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set port_off 0.0
+    dict for {name latency} $latencies {
+      if {[dict exists $port_registers [string range $name 0 [string last / $name]-1]]} {
+        set port_off [expr {max($port_off, abs($latency - $mean))}]
+      }
+    }
+    set min [tcl::mathfunc::min {*}$values]
+    set max [tcl::mathfunc::max {*}$values]
+    lappend lines [format "%-6s %8.1f %8.1f %8.1f %8.1f %8.1f %9.1f" $corner $min $max $mean [expr {$max - $min}] $slew $port_off]
+  }
+  set report [open [stage_dir $stage]/clock.rpt w]
+  puts $report [join $lines "\n"]
+  close $report
+  puts [join $lines "\n"]
+}
+
+# Clock tree
+set clock_port core_clk
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Price clock wires as M5, where the trunk runs, because the platform's estimate (51 ohm/um) is nearly thrice it
+set clock_wire_layer M5
+set clock_layers M4-M6
+set clock_cluster_columns 2
+set clock_cluster_size 24
+set clock_max_skew 30
+# Aim register clock slew at 70 ps at the slow corner, which lands near 40 ps at the typical one
+set clock_max_slew 70
+set setup_margin 10
+# Leave hold margin over the 8 ps uncertainty, since flat timing at the top reads 4 to 6 ps worse
+set hold_margin 6
+# The kit's delay cells serve hold repair alone, because the xp rule bars them from every other step
+set hold_cells HB*xp67_ASAP7_75t_L
+
+# Routing
+set route_adjustment 0.25
+set route_bottom_layer M2
+set route_top_layer M6
+set route_iterations 64
+# Detailed routing starts only within this much of met timing at global route
+set route_slack_floor 10

@@ -2,9 +2,11 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set corner $::env(CORNER)
+set stage $::env(VIEW_STAGE)
 set views [stage_dir views]
-read_db [stage_dir place]/$design.odb
+read_db [stage_dir $stage]/$design.odb
 read_corner_libs $corner
+set ::clock_tree_built [expr {$stage in {cts route final}}]
 
 # Read the constraints without their input drivers, whose slow-corner cell would enter every arc
 set source [open $::env(SDC)]
@@ -19,6 +21,11 @@ foreach line $lines {
 close $model_sdc
 read_sdc $views/${design}_$corner.sdc
 
+# Time the final database by its extracted wires, an earlier one by estimates
 set_wire_values
-estimate_parasitics -placement
+if {[file exists [stage_dir $stage]/$design.spef]} {
+  read_spef [stage_dir $stage]/$design.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
