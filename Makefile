@@ -43,7 +43,7 @@ ifeq ($(filter flow/top.mk,$(MAKEFILE_LIST)),)
 -include flow/top.mk
 endif
 
-.PHONY: all ci synth synth-tile synth-top lint bench equiv-tile early-tile early-top FORCE
+.PHONY: all ci mutants synth synth-tile synth-top lint bench equiv-tile early-tile early-top FORCE
 FORCE:
 
 all: synth
@@ -64,10 +64,13 @@ $(TOP_SYNTH)/inputs.hash: FORCE
 # Lint
 lint: lint-tile lint-top
 
-# Bench on the RTL, at both levels
+# Bench on the RTL, at both levels, then the mutants that it must catch
 bench:
 	signoff run signoff/fcu_tile.toml --only lock,design,bench --out build/signoff/fcu_tile.bench
 	signoff run signoff/fcu_top.toml --only lock,design,bench --out build/signoff/fcu_top.bench
+
+mutants:
+	signoff run signoff/fcu_top.toml --only mutants -j 8 --out build/signoff/fcu_top.mutants
 
 # Equivalence of the tile's last netlist with the RTL
 equiv-tile: $(TILE_EQUIV)/pass
@@ -85,6 +88,7 @@ early-top: $$(TOP_EARLY)
 # Checks of every landing: the bench at both levels, the tile through placement, its equivalence with the
 # RTL, the floorplan and scan targets, and the constraints of both levels before routing
 ci: bench
+	$(MAKE) mutants
 	$(MAKE) place-tile
 	$(MAKE) equiv-tile
 	$(MAKE) check-floorplan-tile check-floorplan-tile-bad
