@@ -75,3 +75,8 @@ $(TILE_EQUIV)/pass: $(TILE_EQUIV)/inputs.hash
 # The router's timer reports a missing pin or port as STA-0363 to STA-0369, and an exception left with an
 # empty list as STA-0471; both only warn, so the stage would otherwise go on.
 check_stage_log = @if grep -E '\[WARNING STA-(036[3-9]|0471)\]' $(1); then echo "$(1): a constraint matches nothing"; exit 1; fi
+
+# Gate-level simulation
+# A netlist runs from X with the kit's cell models and their timing switched off. Arguments: the testbench
+# top, the files and the include folder.
+gate_sim = $(SIM) -nospecify --seed 1 +incdir+$(3) --top $(1) $(2)
