@@ -42,6 +42,7 @@ include tools/tools.mk
 ifeq ($(filter flow/top.mk,$(MAKEFILE_LIST)),)
 -include flow/top.mk
 endif
+-include tests/tests.mk
 
 .PHONY: all ci mutants synth synth-tile synth-top lint bench equiv-tile early-tile early-top FORCE
 FORCE:

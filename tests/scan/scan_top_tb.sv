@@ -1,0 +1,52 @@
+// Block scan shift testbench
+
+`timescale 1ns/1ps
+
+module scan_top_tb;
+  `include "chains.svh"
+
+  logic clock;
+  logic [CHAIN_COUNT-1:0] scan_in;
+  logic [CHAIN_COUNT-1:0] scan_out;
+
+  scan_shift #(
+    .COUNT   (CHAIN_COUNT),
+    .LENGTH  (CHAIN_LENGTH),
+    .INVERTS (CHAIN_INVERTS)
+  ) u_shift (
+    .clock    (clock),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // Shift both clock domains on one clock, since no chain crosses between them
+  fcu_top dut (
+    .core_clk     (clock),
+    .rst_n        (1'b0),
+    .reg_clk      (clock),
+    .reg_rst_n    (1'b0),
+    .scan_en      (1'b1),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .rx_valid     ('0),
+    .rx_sop       ('0),
+    .rx_data      ('0),
+    .tx_valid     (),
+    .tx_sop       (),
+    .tx_data      (),
+    .tx_ready     ('0),
+    .qd_depth     ('0),
+    .lk_req_valid ('0),
+    .lk_req_group ('0),
+    .lk_req_prio  ('0),
+    .lk_rsp_valid (),
+    .lk_rsp_mask  (),
+    .reg_req      (1'b0),
+    .reg_we       (1'b0),
+    .reg_addr     ('0),
+    .reg_wdata    ('0),
+    .reg_ack      (),
+    .reg_rdata    ()
+  );
+
+endmodule
