@@ -1,0 +1,15 @@
+name,figure,value
+fcu_tile,bench_cell_interval_cycles,8
+fcu_tile,bench_rx_beats_per_cycle,128
+fcu_tile,cell_area_um2,4626.06
+fcu_tile,core_area_um2,7846.96
+fcu_tile,die_area_um2,8120.48
+fcu_tile,excepted_endpoints,0
+fcu_tile,exceptions,2
+fcu_tile,hold_slack_ns,0.006957
+fcu_tile,period_ns,1
+fcu_tile,power_mw,16.7671
+fcu_tile,setup_slack_ns,0.121095
+fcu_tile,synth_cells,26058
+fcu_tile,timed_endpoints,22012
+fcu_tile,wire_length_um,249505
