@@ -49,7 +49,17 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=receive",
+      "+test=refresh",
+      "+test=thresholds",
+      "+test=ageing",
+      "+test=registers",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

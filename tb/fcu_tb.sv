@@ -1492,6 +1492,43 @@ module fcu_tb;
       threshold_write(4 * p + 3, 900);
     end
     wait_cycles(600);
+    threshold_edges();
+  endtask
+
+  // Every queue steps through the depths on both sides of its on and off thresholds. Between them the
+  // settings give each bit of a threshold, of its depth and of the depth one below it both values.
+  task automatic threshold_edges();
+    int on_values [3] = '{'h2aa, 'h355, 'h10f};
+    int off_values [3] = '{'h155, 'h2aa, 'h0f0};
+    progress("thresholds: depths next to the thresholds");
+    for (int step = 0; step < 3; step++) begin
+      int on;
+      int off;
+      on = on_values[step];
+      off = off_values[step];
+
+      // write both pairs of every priority with the depths at 0
+      depths_hold(0);
+      wait_cycles(4);
+      for (int p = 0; p < 4; p++) begin
+        register_write(ADDRESS_THRESHOLD + 4 * (4 * p + 0), on);
+        register_write(ADDRESS_THRESHOLD + 4 * (4 * p + 1), off);
+        register_write(ADDRESS_THRESHOLD + 4 * (4 * p + 2), on);
+        register_write(ADDRESS_THRESHOLD + 4 * (4 * p + 3), off);
+      end
+      wait_cycles(8);
+
+      // hold below on, set at on, hold at off, clear below off
+      depths_hold(on - 1);
+      wait_cycles(24);
+      depths_hold(on);
+      wait_cycles(24);
+      depths_hold(off);
+      wait_cycles(24);
+      depths_hold(off - 1);
+      wait_cycles(24);
+      progress($sformatf("thresholds: on %0d, off %0d: %0d mismatches", on, off, model.errors));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1664,6 +1701,69 @@ module fcu_tb;
       toggle_depth(q);
       wait_cycles(40);
     end
+    ageing_long_interval();
+  endtask
+
+  // An entry left at age 1 by a short interval ages out one long interval after the write.
+  // The long interval has bit 13 set, so that the upper bits of the interval count take part.
+  task automatic ageing_long_interval();
+    int long_interval;
+    int tick;
+    int requested;
+    int acknowledged;
+    int low;
+    int high;
+    int death [TILES];
+    int found;
+    long_interval = 16'h2000;
+
+    // calibrate a short interval, with no congestion and only the probe ports busy
+    progress("ageing: an interval of 8192 cycles");
+    lookups(0);
+    depths_hold(0);
+    register_write(ADDRESS_AGE, 64);
+    wait_cycles(3 * 64);
+    ageing_calibrate(64);
+
+    // refresh one entry per tile just after a tick
+    tick = next_tick(0, cycle + 4);
+    while (cycle < tick + 1) @(negedge core_clk);
+    for (int t = 0; t < TILES; t++) begin
+      push_entry_code(LINKS * t + 6, 7, 2'b01);
+      lookup_mode[port_index(t, 1)] = 2;
+      lookup_group[port_index(t, 1)] = 7;
+      lookup_prio[port_index(t, 1)] = 0;
+    end
+
+    // write the long interval between the second and third ticks after the refresh
+    tick = next_tick(0, next_tick(0, cycle + 4));
+    while (cycle < tick + 2) @(negedge core_clk);
+    requested = cycle;
+    register_write(ADDRESS_AGE, long_interval);
+    acknowledged = last_acknowledge_edge;
+    if (acknowledged >= next_tick(0, tick) - 1)
+      fail($sformatf("ageing: the interval write was acknowledged at edge %0d, too late to meet the entry at age 1", acknowledged));
+
+    // wait for the entry to age out in every tile
+    low = requested + 1 + long_interval - TICK_EARLY;
+    high = acknowledged + long_interval + TICK_LATE;
+    for (int t = 0; t < TILES; t++) death[t] = -1;
+    found = 0;
+    while (found < TILES && cycle < high + 8) begin
+      @(negedge core_clk);
+      for (int t = 0; t < TILES; t++) begin
+        if (death[t] < 0 && lk_rsp_valid[port_index(t, 1)] === 1'b1 && lk_rsp_mask[16 * port_index(t, 1) + 6] === 1'b0) begin
+          death[t] = cycle - 2;
+          found++;
+          if (death[t] < low || death[t] > high)
+            fail($sformatf("ageing: tile %0d entry aged out at edge %0d, outside the tick window %0d to %0d", t, death[t],
+                           low, high));
+        end
+      end
+    end
+    if (found < TILES) fail($sformatf("ageing: %0d entries never aged out after an interval of %0d", TILES - found, long_interval));
+    else progress($sformatf("ageing: tick %0d edges after the write of AGE_INTERVAL %0d", death[0] - requested, long_interval));
+    lookups(0);
   endtask
 
   // ---------------------------------------------------------------------------
