@@ -43,6 +43,7 @@ ifeq ($(filter flow/top.mk,$(MAKEFILE_LIST)),)
 -include flow/top.mk
 endif
 -include tests/tests.mk
+-include scripts/checks.mk
 
 .PHONY: all ci mutants synth synth-tile synth-top lint bench equiv-tile early-tile early-top FORCE
 FORCE:
