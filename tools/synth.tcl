@@ -1,7 +1,7 @@
 # Synthesis of one level
 
 # Settings from make, as name and value pairs
-array set setting {blackbox {}}
+array set setting {blackbox {} keep {}}
 array set setting $argv
 set top $setting(top)
 set out $setting(out)
@@ -47,6 +47,11 @@ set boxes {}
 foreach box $setting(blackbox) {
   lappend boxes -blackbox $box
 }
+# Keep the named modules whole, so that their logic stays beside their registers in layout
+if {[llength $setting(keep)]} {
+  set_keep_hierarchy {*}$setting(keep)
+}
+
 read_rtl -top $top {*}$boxes {*}$setting(sources)
 read_sdc -read_dir /opt/signoff $setting(sdc)
 

@@ -41,7 +41,7 @@ $(TILE_NETLIST): $(TILE_SYNTH)/inputs.hash
 $(TOP_NETLIST): $(TOP_SYNTH)/inputs.hash
 	rm -rf $(TOP_SYNTH)/stages
 	$(SYNTH) tools/synth.tcl top fcu_top out $(TOP_SYNTH) sdc $(TOP_SDC) threads $(SYNTH_THREADS) \
-	  blackbox fcu_tile sources "$(TOP_RTL)" 2>&1 | tee $(TOP_SYNTH)/synth.log
+	  blackbox fcu_tile keep fcu_station sources "$(TOP_RTL)" 2>&1 | tee $(TOP_SYNTH)/synth.log
 
 # Lint
 LINT := $(SYNTH) lint --rules chip --ours tools/lint/kit_cells.sv --empty-blackboxes --gate ICGx1_ASAP7_75t_L \
