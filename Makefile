@@ -58,10 +58,10 @@ synth-top: $(TOP_NETLIST)
 
 # Synthesis stamps
 $(TILE_SYNTH)/inputs.hash: FORCE
-	$(call update_stamp,$(call content_hash,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(SYNTH_VERSION)))
+	$(call update_stamp,$(call content_hash,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl,$(SYNTH_VERSION)))
 
 $(TOP_SYNTH)/inputs.hash: FORCE
-	$(call update_stamp,$(call content_hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(SYNTH_VERSION)))
+	$(call update_stamp,$(call content_hash,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk /opt/signoff/sdc.tcl,$(SYNTH_VERSION)))
 
 # Lint
 lint: lint-tile lint-top
