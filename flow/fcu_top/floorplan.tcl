@@ -9,14 +9,6 @@ link_design $design
 read_sdc $::env(SDC)
 set block [ord::get_db_block]
 
-proc microns {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
-proc dbu {microns} {
-  return [ord::microns_to_dbu $microns]
-}
-
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
@@ -154,7 +146,7 @@ add_region port_band EXCLUSIVE [list \
   [list $core_margin $core_margin $core_right $south_y] \
   [list $core_margin $north_band $core_right $core_top]]
 
-# Keep each station's registers in the spine half under the tile pins that they serve
+# Keep each station in the spine half under the tile pins that it serves
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 dict for {index inst} $tiles {
   set pattern [format $station_cells $index]
@@ -193,6 +185,19 @@ dict for {index inst} $tiles {
   }
   set low [expr {[microns $low] - $station_margin}]
   set high [expr {[microns $high] + $station_margin}]
+
+  # Widen the region about the pins until the station's cells fill it to the station density
+  set area 0.0
+  foreach cell $members {
+    set master [$cell getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set width [expr {$area / ($station_density * ($spine_top - $spine_bottom) / 2)}]
+  if {$width > $high - $low} {
+    set centre [expr {($low + $high) / 2}]
+    set low [expr {$centre - $width / 2}]
+    set high [expr {$centre + $width / 2}]
+  }
   if {$index < $tiles_per_row} {
     set box [list $low $spine_middle $high [microns $edge]]
   } else {
@@ -202,7 +207,7 @@ dict for {index inst} $tiles {
   foreach cell $members {
     $group addInst $cell
   }
-  puts [format "station %d: %d registers over x %.1f to %.1f um" $index [llength $members] $low $high]
+  puts [format "station %d: %d cells, %.1f um2, over x %.1f to %.1f um" $index [llength $members] $area $low $high]
 }
 
 # Keep the reg_clk registers of the register port at the west end of the spine, beside its pins

@@ -1,0 +1,62 @@
+# Top routing
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+open_top_stage cts
+
+# Route globally, which stops only where a gcell edge has no free track left. Edges over the adjusted
+# capacity that still have free tracks go on to detailed routing.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file [stage_dir route]/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair against the global routes, and route the changed nets again.
+# Leave out repair_design: the global routes break no slew, load or fanout limit, and its buffering of
+# nets to and over the tiles for sharper edges took 5,500 buffers in a trial and 90 ps of setup.
+global_route -start_incremental
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+
+# Go on to detailed routing only with setup and hold nearly met
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts [format "global route: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+if {$setup_slack < -$route_slack_floor || $hold_slack < -$route_slack_floor} {
+  error "timing at global route is too far from met for detailed routing"
+}
+
+# Check antennas on the global routes
+if {[set antennas [check_antennas -report_file [stage_dir route]/antenna.rpt]] > 0} {
+  error "$antennas nets break the antenna rules at global route"
+}
+
+# Route in detail, signals and clocks up to M7 alone
+detailed_route -output_drc [stage_dir route]/drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -droute_end_iter $route_iterations
+puts "router violations [drt::detailed_route_num_drvs]"
+
+# Repair hold on the extracted wires, and route the changed nets again
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc [stage_dir route]/drc.rpt -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer $route_top_layer -droute_end_iter $route_iterations
+puts "router violations [drt::detailed_route_num_drvs]"
+if {[set antennas [check_antennas -report_file [stage_dir route]/antenna.rpt]] > 0} {
+  error "$antennas nets break the antenna rules after detailed routing"
+}
+
+save_stage route
