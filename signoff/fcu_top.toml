@@ -1,6 +1,8 @@
 # Champagne-FCU block
-include = "signoff/fcu_top.limits.toml"
+include = ["signoff/fcu_top.limits.toml", "signoff/fcu_top.bumps.toml"]
 design = "design.json"
+# The block is timed and simulated flat with eight tiles, so give every tool three times its usual time
+patience = 3
 
 [files]
 synth = "build/fcu_top/synth/fcu_top.v"
