@@ -21,7 +21,7 @@ OUTER_BUSES = ["rx_valid", "rx_sop", "rx_data", "tx_valid", "tx_sop", "tx_data",
                "lk_req_valid", "lk_req_group", "lk_req_prio", "lk_rsp_valid", "lk_rsp_mask"]
 WEST_PREFIXES = ("reg_", "scan_", "rst_n")
 CLOCK_PIN = "core_clk"
-LAYER_SETTINGS = ("signal_layers", "clock_layers", "trunk_layers", "route_top_layer", "clock_layer", "west_layers")
+LAYER_SETTINGS = ("signal_layers", "clock_layers", "clock_wire_layer", "route_top_layer", "clock_layer", "west_layers")
 EDGE_TOLERANCE_UM = 1e-3
 LISTED = 5
 FILL = re.compile(r"^(FILLER|DECAP)")
