@@ -79,3 +79,9 @@ reason = "request fields, held from the request's rise until its completion; cor
 scheme = "qualified"
 from = ["u_reg_port.read_hold*"]
 reason = "read data, written with the completion and held until the next request; reg_clk loads it only on the synchronized completion"
+
+# Register write data above bit 15
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field above bit 15; the port keeps the interface's 32 bits, and writes ignore those bits"

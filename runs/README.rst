@@ -1,0 +1,166 @@
+Runs
+====
+
+Each row is one run of a stage or of the sign-off command. Times are slack at
+the slow corner (SS) for setup and at the fast corner (FF) for hold unless the
+row says otherwise; "est." marks synthesis estimates and ideal clocks. The
+records beside this file give the reports' lines, the diagnosis and the fix
+of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area, cells
+     - Record
+   * - first synthesis
+     - 4263815
+     - tile
+     - synthesis
+     - +6 ps est.
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 3,750 um2, 26,058
+     - first_synthesis.rst
+   * - NUM_GROUPS 29 to 33
+     - 4263815
+     - tile
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25,621 to 26,310
+     - first_synthesis.rst
+   * - first synthesis
+     - 4263815
+     - top
+     - synthesis
+     - +3 ps est.
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 1,926 um2, 12,451
+     - first_synthesis.rst
+   * - place-tile
+     - 99ca215
+     - tile
+     - detailed placement
+     - +119.0 ps
+     - 0
+     - -11.3 ps est.
+     - n/a
+     - n/a
+     - 55.4%, 27,897
+     - tile_placement.rst
+   * - place-top, star buses
+     - 03542c9
+     - top
+     - placement, trial global route
+     - -35.5 ps
+     - -58.8 ps
+     - n/a
+     - about 141,000
+     - n/a
+     - 19,401 and 14,870 port buffers
+     - top_spine.rst
+   * - place-top, chained buses
+     - 1828e1b
+     - top
+     - placement, trial global route
+     - +60.0 ps
+     - 0
+     - n/a
+     - 100,567
+     - n/a
+     - 19,233 and 14,870 port buffers
+     - top_spine.rst
+   * - bench, first
+     - af23f07
+     - both
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 runs pass, 25.4 s
+     - verification.rst
+   * - mutants, first
+     - 1828e1b
+     - top
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25 of 30, FAIL
+     - verification.rst
+   * - mutants and coverage
+     - dc03e09
+     - both
+     - mutants, coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30 and 30 of 30; 100% lines and branches
+     - verification.rst
+   * - final-tile
+     - b86e5d9
+     - tile
+     - GDS
+     - +118.3 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 4,660 um2 (59.4%), 31,776
+     - tile_routing.rst
+   * - tile sign-off with record
+     - 0eed268
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - +121.1 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0
+     - 4,626 um2 of cells
+     - tile_routing.rst
+   * - top stations kept whole
+     - f5d97fb
+     - top
+     - trial global route
+     - n/a
+     - n/a
+     - n/a
+     - 294, then 84 with 64 spine rows
+     - n/a
+     - 15,062 synthesized
+     - top_spine.rst
+   * - final-top
+     - 87717f8
+     - top
+     - GDS
+     - +92.5 ps
+     - 0
+     - +5.1 ps
+     - 191 over derated capacity, 0 over real
+     - 0
+     - 35,575 and 8 tiles
+     - top_spine.rst
