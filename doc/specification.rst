@@ -207,7 +207,8 @@ Edge  Lookup                      Received beat to lookup
 Floorplan
 ---------
 
-The tile is a 2:1 rectangle at 58% utilization, planned at 118 x 59 um. The
+The tile is a 2:1 rectangle at 58% utilization, 127.44 x 63.72 um (planned at
+118 x 59 um before the first synthesis). The
 long outer edge carries the link, depth and lookup pins. They are grouped by
 link in link order 0 to 15 from west to east, and each group holds the receive
 pins, the transmit pins and the four depths of its link. The lookup pins lie
@@ -226,8 +227,9 @@ along the spine edge.
 The top places two rows of four tiles on either side of a central spine. The
 south row is mirrored about the x axis, which puts the outer edge of each tile
 at the block edge and its spine edge at the spine, and keeps link order from
-west to east. Channels between tiles are 10 um wide (12 um at most). The spine
-is about 16 um high. It holds a station directly under the spine ports of each
+west to east. Channels between tiles are 10.368 um wide (12 um at most). The
+spine is 17.28 um high, one row taller than planned, because about 600 nets
+cross it at a station column against about 555 free horizontal tracks. It holds a station directly under the spine ports of each
 tile, with the status input registers, the 128 bitmap bits, the slot selection
 and the stream output registers of that tile. The packer, summary, registers
 and counters lie at its centre.
@@ -361,8 +363,10 @@ all), the update and ageing of the 512 mask entries, and the 16-to-1 selection
 of a 32-bit beat from the store in each of the 16 link columns. The total is
 about 25,700 cells. At 0.36 um2 for a scan flop and about 0.09 um2 for another
 cell, that is about 3,700 um2, or 6,400 um2 at 58% utilization (about
-113 x 57 um). The floorplan is drawn at 118 x 59 um, which holds 4,000 um2 at
-58%, until the first synthesis gives the area.
+113 x 57 um). The first synthesis gave 3,750 um2, and 4,123 um2 once the flops
+are swapped for scan flops; with 10% allowed for the scan-enable tree, the
+clock tree and repair, the floorplan is drawn at 127.44 x 63.72 um. The
+outline is derived from the netlist on every run.
 
 Pin edge
 ~~~~~~~~
@@ -416,13 +420,18 @@ remain for the enable, read position and start decision.
 Top outline
 ~~~~~~~~~~~
 
-Four tiles and three channels take 502 um (4 x 118 + 3 x 10), and about 6.5 um
-at each end brings the width to 515 um. Two tiles, the spine and the two buffer
-bands take 140 um (2 x 59 + 16 + 2 x 3). The port buffers of one tile
+Four tiles and three channels take 540.9 um (4 x 127.44 + 3 x 10.368), and
+about 6.7 um at each end brings the width to 554.256 um. Two tiles, the spine
+and the two buffer bands take 152.28 um with the core margins
+(2 x 63.72 + 17.28 + 2 x 3.24 + margins). The plan's 515 x 140 um assumed the
+planned tile. The port buffers of one tile
 (1,848 at about 0.07 um2) fill about 40% of the band along it. The height of
 the spine is set by wiring rather than by its cells, which fill about a
-quarter of it. The slot buses are ORed station by station along each half, so
-that a half carries them once (192 wires) rather than once for each tile. With
+quarter of it. The slot buses and the level folds are ORed station by station along
+each half, and the register read words along one chain from the east end to
+the register port at the west end, so that a half carries each once rather
+than once for each tile. The stations are kept as modules in synthesis, so
+that this chain stays in the netlist and their logic stays in their regions. With
 the stream, the configuration, the counts, the summary and the slot selects,
 a half carries about 350 wires against about 1,030 horizontal tracks on M2, M4
 and M6. The top totals about 28,900 cells with its port
@@ -439,11 +448,15 @@ instance overrides it. The ``ID`` register reports it. The table below is
 filled in from the first synthesis run in the run table, and the tile outline
 is then recomputed at 58%.
 
-========================================  ================
+========================================  ====================
 Item                                      Value
-========================================  ================
-Tile cells at 32 groups, first synthesis  not yet measured
-``NUM_GROUPS`` chosen                     not yet set
-Tile cells at the chosen value            not yet measured
-Tile outline at 58% utilization           not yet set
-========================================  ================
+========================================  ====================
+Tile cells at 32 groups, first synthesis  26,058
+``NUM_GROUPS`` chosen                     32
+Tile cells at the chosen value            26,058
+Tile outline at 58% utilization           127.44 x 63.72 um
+========================================  ====================
+
+At 30 groups the tile has 25,946 cells, 54 from 26,000 against 58 at 32. The
+difference is below what the estimate resolves, so the planned 32 is kept.
+The first synthesis record in ``runs/`` lists the counts from 28 to 40 groups.
