@@ -104,6 +104,14 @@ def main():
             raise InputError(f"the top's power lists {len(instances)} instances of {args.cell}, not {args.instances}")
         print(f"supply {supply:.3f} V, tile's own run {1e3 * tile_power:.2f} mW")
 
+        # Count a block that the top's table lists without power at its own run's power, as the top's drop does
+        for name, watts in instances.items():
+            if watts < 0:
+                raise InputError(f"the top's power gives {name} a negative power")
+            if watts == 0:
+                print(f"note: the top lists {name} at 0 W; its own run's {1e3 * tile_power:.2f} mW is taken")
+                instances[name] = tile_power
+
         rows = []
         for rail in RAILS:
             print(f"reading {rail}")
