@@ -22,7 +22,7 @@ Champagne-FCU interface.
 .. |ageing| replace:: ``test=ageing``
 .. |registers| replace:: ``test=registers``
 .. |resets| replace:: ``test=resets``
-.. |floorplan| replace:: ``make check-floorplan``
+.. |floorplan| replace:: ``make check-floorplan-tile``
 
 Findings
 --------
@@ -215,12 +215,12 @@ Runs and checks
    * - |floorplan|
      - Utilization, pin sides, order, layers and spacing, keep-outs, chains
        and routing layers of the placed design.
-   * - Flat timing script
+   * - Flat timing script (``make check-flat-timing``)
      - Timing across the hierarchy in both modes and at both corners,
        including the block port paths.
-   * - Four-state reset simulation
+   * - Four-state reset simulation (``make reset-tile``, ``make reset-top``)
      - No control output is unknown after reset.
-   * - Clock insertion and skew script
+   * - Clock insertion and skew script (``make check-clock-tree``)
      - Insertion and skew at the tile, at the top and flat.
-   * - Global-route congestion map of the tile
+   * - Global-route congestion report of the tile (``build/fcu_tile/route/congestion.rpt``)
      - Congestion at the pin edge.

@@ -131,3 +131,45 @@ merged with the tile's.
 Not done at this stage: the top's own flops are not swapped for scan flops and
 its segments and the ``reg_clk`` chain are not stitched, so the block's
 ``scan_out`` ports are still tied low.
+
+Whole sign-off of the top
+-------------------------
+
+Run: ``signoff run signoff/fcu_top.toml`` at commit 89fe3e5, 12 cores,
+41 minutes (most of it in the timing audit at the slow corner), with the
+tile's recorded run as its hardened block.
+
+.. code-block:: text
+
+   FAIL  structure    constant_output: 17 constant outputs ... scan_out[0] ...
+                      unread_input: 17 unread inputs ... reg_wdata[16] ...
+   FAIL  crossings    unlisted/shift: rst_n and reg_rst_n into their synchronizers
+   FAIL  ir           drop/VDD: 5.2973 % (at most 1.8), 37.1 mV at u_tile_3
+                      drop/VSS: 4.8669 % (at most 1.8), 34.1 mV at u_tile_4
+   PASS  slack        36 of 36 items passed   (setup +89.4 ps, hold +4.6 ps)
+   PASS  clocks, electrical, sdc, constrained, exceptions, drc, lvs, routing,
+         gatesim, equiv, rtl, coverage, mutants, power (151.3 mW), levels, goals
+   SIGNOFF FAIL fcu_top (not signed off): 26 passed; failed: structure,
+   crossings, ir, record
+
+The structure items are the top's scan, which is not built yet, and the
+register port's write data above bit 15, which no register uses; the latter
+is now listed under ``[[allow]]`` with its reason. The crossings in scan shift
+are now listed too; neither change has been run. ``record`` fails because the
+run was made without ``--record``.
+
+The static drop is three times the top's share. The maps
+(``pictures/ir_top_vdd.png`` and ``ir_top_vss.png``, red at the 1.8% limit)
+show it in two places: at each tile's supply connection, where the tile's
+whole current enters the top's grid, and in the station regions and the port
+bands, whose cells toggle every cycle under the power virus. This is the grid
+as first built; no grid work has been done. The per-instance figure
+(``make check-ir-instances``) is 5.6% to 6.9% against 3% on every instance and
+rail.
+
+The project's own checks on this top: flat timing misses hold at FF by 0.3 ps
+on one endpoint in both modes (setup +104.9 ps at SS); the clock check passes
+(tile pins 168.1 to 180.2 ps, 12.0 ps apart; flat insertion 377.0 ps and skew
+70.7 ps); the Vt share is 1.1%; the floorplan check passes (channels
+10.368 um, utilization 22% of the rows outside the tiles); the four-state
+reset check passes; the scan check fails because the top has no scan.
