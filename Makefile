@@ -97,3 +97,18 @@ ci: bench
 	$(MAKE) abstract-tile synth-top
 	$(MAKE) early-tile
 	$(MAKE) early-top
+
+# Sign-off of both levels from the layouts, then the project's own checks; every step runs, and the target
+# fails if any of them did
+.PHONY: signoff
+signoff:
+	$(MAKE) final-tile views-tile final-top
+	@failed=""; \
+	signoff run signoff/fcu_tile.toml -j 8 --out build/signoff/fcu_tile.record || failed="$$failed fcu_tile"; \
+	signoff run signoff/fcu_top.toml -j 12 --out build/signoff/fcu_top.record || failed="$$failed fcu_top"; \
+	$(MAKE) checks-tile || failed="$$failed checks-tile"; \
+	$(MAKE) checks-top || failed="$$failed checks-top"; \
+	$(MAKE) -k checks || failed="$$failed checks"; \
+	$(MAKE) -k checks-bad || failed="$$failed checks-bad"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"

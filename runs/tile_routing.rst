@@ -97,3 +97,7 @@ The figures went to ``runs/signoff.csv``. The equivalence check notes that 4
 of 16,021 compare points (bits of the two per-cycle count adders) rest on
 20,000 random cycles rather than a proof. The report's lines are kept in
 ``runs/fcu_tile_signoff.txt``.
+
+A second whole run at commit 4e131af (``make signoff``, interrupted after the
+tile's run) passed every check but ``record``: the tile's bench now runs all
+eleven runs, so it prints three latency figures that the recorded row lacks.
