@@ -88,13 +88,15 @@ early-top: $$(TOP_EARLY)
 	signoff run signoff/fcu_top.toml --early $(TOP_EARLY) --out build/signoff/fcu_top.early
 
 # Checks of every landing: the bench at both levels, the tile through placement, its equivalence with the
-# RTL, the floorplan and scan targets, and the constraints of both levels before routing
+# RTL, the floorplan and scan targets of both levels, and the constraints of both levels before routing
 ci: bench
 	$(MAKE) mutants
 	$(MAKE) place-tile
 	$(MAKE) equiv-tile
 	$(MAKE) check-floorplan-tile check-floorplan-tile-bad
 	$(MAKE) abstract-tile synth-top
+	$(MAKE) place-top
+	$(MAKE) check-floorplan-top check-floorplan-top-bad
 	$(MAKE) early-tile
 	$(MAKE) early-top
 

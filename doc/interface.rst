@@ -43,10 +43,12 @@ Clocks and resets
        every clock gate open.
    * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - in, out
-     - Scan chains. Chains 0 to 15 pass their top segment and then chain
-       ``k`` of tiles 0 to 7 in order; chain 16 holds the ``reg_clk``
-       registers. The chains are stitched after placement, so in the RTL the
-       outputs are tied low.
+     - Scan chains. Chain ``k`` of 0 to 15 passes chain ``k`` of tiles 0 to
+       7 in order and then its own top segment, which brings it back to the
+       west edge. Chain 16 holds the ``reg_clk`` registers. The chains are
+       stitched after placement, so in the RTL the outputs are tied low. In
+       functional operation a scan output follows the last register of its
+       chain, and its value is not specified.
 
 At the tile, ``rst_n`` is already synchronous to ``core_clk`` and the tile has
 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``).

@@ -302,11 +302,14 @@ the bitmap segments. Their test enable is ``scan_en``, which holds them open
 during shift.
 
 Each tile has 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``). At the
-block, chain ``k`` (0 to 15) passes its segment of the top and then chain
-``k`` of tiles 0 to 7 in order, and chain 16 holds the ``reg_clk`` registers.
-The chains are stitched after placement. With about 5,100 flops in a tile, a
-tile chain holds about 320 flops and a block chain about 2,750 with its share
-of the top, which takes about 28 us to load at 100 MHz.
+block, chain ``k`` (0 to 15) passes chain ``k`` of tiles 0 to 7 in order and
+then its segment of the top, and chain 16 holds the ``reg_clk`` registers. The
+tiles' scan pins and the block's scan ports are at opposite ends of the spine,
+so each top segment is a lane of the spine's flops run from east to west, and
+it brings its chain back from tile 7 to the scan output in short steps. The
+chains are stitched after placement. With about 5,100 flops in a tile, a tile
+chain holds about 320 flops and a block chain about 2,750 with its share of
+the top, which takes about 28 us to load at 100 MHz.
 
 Power
 -----

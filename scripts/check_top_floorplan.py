@@ -25,6 +25,10 @@ LAYER_SETTINGS = ("signal_layers", "clock_layers", "clock_wire_layer", "route_to
 EDGE_TOLERANCE_UM = 1e-3
 LISTED = 5
 FILL = re.compile(r"^(FILLER|DECAP)")
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
+PASS_CELL = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
+CORE_CHAINS = 16
+SYNC_FIRST_STAGE = re.compile(r"sync.*stage\W*0\W")
 
 faults = []
 
@@ -88,10 +92,15 @@ def read_def(path):
     design["special"] = special
 
     wired = {}
+    connections = {}
     for match in re.finditer(r"^\s*- (\S+)(.*?);", section(text, "NETS"), re.M | re.S):
         for layer in set(re.findall(r"(?:ROUTED|NEW) (\w+)", match.group(2))):
             wired.setdefault(layer, match.group(1))
+        terminals = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0])
+        for terminal in terminals:
+            connections[terminal] = terminals
     design["wired"] = wired
+    design["connections"] = connections
     return design
 
 
@@ -333,6 +342,84 @@ def check_utilization(design, sizes, boxes, rows):
     note(f"{'all':18} {sum(used.values()):9.1f} um2 of cells over {sum(free.values()):9.1f} um2 of rows: {total:.1f}%")
 
 
+def check_chains(design):
+    """Follows each scan chain from its input to its output, with the tiles as black boxes"""
+    print("scan chains")
+    components = design["components"]
+    connections = design["connections"]
+    chain_count = len([name for name in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", name)])
+    if chain_count != CORE_CHAINS + 1:
+        fail(f"the top has {chain_count} scan inputs, the target is {CORE_CHAINS + 1}")
+        return
+    tiles = sorted((name for name, part in components.items() if part["master"] == TILE_CELL),
+                   key=lambda name: int(re.search(r"(\d+)$", name).group(1)))
+
+    # Return the chain elements on the net of a terminal, through buffers
+    def reached(terminal, seen):
+        found = []
+        for component, pin in connections.get(terminal, []):
+            if (component, pin) == terminal:
+                continue
+            master = components.get(component, {}).get("master", "")
+            if component == "PIN" and pin.startswith("scan_out["):
+                found.append(("port", pin))
+            elif SCAN_FLOP.match(master) and pin == "SI":
+                found.append(("flop", component))
+            elif master == TILE_CELL and pin.startswith("scan_in["):
+                found.append(("tile", (component, pin)))
+            elif PASS_CELL.match(master) and pin == "A" and component not in seen:
+                seen.add(component)
+                found += reached((component, "Y"), seen)
+        return found
+
+    on_chain = set()
+    for chain in range(chain_count):
+        terminal = ("PIN", f"scan_in[{chain}]")
+        passed = []
+        flops = 0
+        last = None
+        while True:
+            found = reached(terminal, set())
+            if len(found) != 1:
+                fail(f"chain {chain} reaches {len(found)} chain elements after {last or terminal[1]}")
+                break
+            kind, element = found[0]
+            if kind == "port":
+                if element != f"scan_out[{chain}]":
+                    fail(f"chain {chain} ends on {element}")
+                elif last and SYNC_FIRST_STAGE.search(last):
+                    fail(f"chain {chain} ends on the synchronizer stage {last}")
+                else:
+                    note(f"chain {chain:2d}: tiles {len(passed)}, top flops {flops:4d}, last {last}")
+                break
+            if kind == "tile":
+                component, pin = element
+                if pin != f"scan_in[{chain}]":
+                    fail(f"chain {chain} enters {component} at {pin}")
+                    break
+                passed.append(component)
+                terminal = (component, f"scan_out[{chain}]")
+                last = f"{component}/scan_out[{chain}]"
+                continue
+            if element in on_chain:
+                fail(f"{element} is on two chains")
+                break
+            on_chain.add(element)
+            flops += 1
+            last = element
+            terminal = (element, "QN")
+        expected = tiles if chain < CORE_CHAINS else []
+        if passed != expected:
+            fail(f"chain {chain} passes {' '.join(passed) or 'no tile'}, the target is {' '.join(expected) or 'no tile'}")
+    unchained = sorted(name for name, part in components.items() if SCAN_FLOP.match(part["master"]) and name not in on_chain)
+    if unchained:
+        fail(f"{len(unchained)} scan flops are on no chain, such as {unchained[0]}")
+    plain = sorted(name for name, part in components.items() if re.match(r"^(DFF|DHL|DLL)", part["master"]))
+    if plain:
+        fail(f"{len(plain)} flops have no scan, such as {plain[0]}")
+    note(f"{len(on_chain)} top flops on {chain_count} chains")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the placed top and its flow settings to the floorplan "
                                                  "targets.")
@@ -358,6 +445,7 @@ def main():
         check_pins(design, boxes, rows)
         check_layers(design)
         check_utilization(design, sizes, boxes, rows)
+    check_chains(design)
     if faults:
         print(f"check_top_floorplan: FAIL, {len(faults)} faults")
         return 1

@@ -212,14 +212,16 @@ CHECK_TOP_FLOORPLAN := python3 scripts/check_top_floorplan.py --setup flow/fcu_t
 check-floorplan-top:
 	$(CHECK_TOP_FLOORPLAN) $(CHECK_TOP_DEF)
 
-# Show that the floorplan check fails on a top with one south tile unmirrored and a channel widened by 5 um
-# (5000 units of the DEF)
+# Show that the floorplan check fails on a top with one south tile unmirrored, a channel widened by 5 um
+# (5000 units of the DEF) and chain 5 led into chain 6 of tile 3
 BAD_FLOORPLAN := $(CHECKS)/bad/floorplan
 check-floorplan-top-bad:
 	$(call require,$(CHECK_TOP_DEF))
 	@mkdir -p $(BAD_FLOORPLAN)
 	awk '$$2 == "u_tile_5" && $$3 == "$(TILE_CELL)" { $$10 = "N" } $$2 == "u_tile_2" && $$3 == "$(TILE_CELL)" { $$7 += 5000 } { print }' \
-	  $(CHECK_TOP_DEF) > $(BAD_FLOORPLAN)/fcu_top.def
+	  $(CHECK_TOP_DEF) | sed 's/( u_tile_3 scan_in\[5\] )/( u_tile_3 scan_in[6] )/' > $(BAD_FLOORPLAN)/fcu_top.def
 	$(call expect_failure,$(CHECK_TOP_FLOORPLAN) $(BAD_FLOORPLAN)/fcu_top.def,$(BAD_FLOORPLAN)/check_top_floorplan.txt,u_tile_5 in the south row)
 	@grep -q 'the channel between u_tile_1 and u_tile_2' $(BAD_FLOORPLAN)/check_top_floorplan.txt \
 	  || { echo "check_top_floorplan: the bad case missed the wide channel"; exit 1; }
+	@grep -q 'chain 5 enters u_tile_3 at scan_in\[6\]' $(BAD_FLOORPLAN)/check_top_floorplan.txt \
+	  || { echo "check_top_floorplan: the bad case missed the misled chain"; exit 1; }

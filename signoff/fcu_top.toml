@@ -85,18 +85,3 @@ reason = "read data, written with the completion and held until the next request
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a field above bit 15; the port keeps the interface's 32 bits, and writes ignore those bits"
-
-# Resets in scan shift, where the same synchronizers take the pins
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset_sync.stage"]
-modes = ["shift"]
-reason = "asynchronous core reset pin into its three-stage synchronizer, also in scan shift"
-
-[[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-to = ["u_reg_reset_sync.stage"]
-modes = ["shift"]
-reason = "asynchronous register port reset pin into its two-stage synchronizer, also in scan shift"

@@ -68,7 +68,6 @@ package fcu_model_pkg;
     logic [32*CHIP_LINKS-1:0] tx_data;
     logic [CHIP_PORTS-1:0] response_valid;
     logic [16*CHIP_PORTS-1:0] response_mask;
-    logic [16:0] scan_out;
   } port_record;
 
   // register file snapshot
@@ -909,7 +908,6 @@ package fcu_model_pkg;
           break;
         end
       end
-      if (now.scan_out !== '0) report(x, $sformatf("scan_out is %h in reset", now.scan_out));
       step_history(x, now);
       checks++;
     endfunction
@@ -1349,7 +1347,6 @@ package fcu_model_pkg;
                                 transmitters[l].beat, now.tx_sop[l], now.tx_data[32*l +: 32], transmitters[l].sop, transmitters[l].data));
         end
       end
-      if (now.scan_out !== '0) report(x, $sformatf("scan_out is %h", now.scan_out));
     endfunction
 
     // -------------------------------------------------------------------------

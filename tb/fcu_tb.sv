@@ -442,7 +442,6 @@ module fcu_tb;
     entry.tx_data = tx_data;
     entry.response_valid = lk_rsp_valid;
     entry.response_mask = lk_rsp_mask;
-    entry.scan_out = scan_out;
     model.record(cycle, entry);
     if (cycle > LAG) model.step(cycle - LAG);
     observe_outputs();

@@ -140,6 +140,38 @@ place_pins -hor_layers $west_layers -ver_layers M5 \
   -exclude top:* -exclude bottom:* -exclude right:* \
   -exclude left:0-[format %.3f $spine_bottom] -exclude left:[format %.3f $spine_top]-[format %.3f $die_height]
 
+# Swap plain flops for scan flops, scan enable on SE and SI left for stitching
+set db [ord::get_db]
+set scan_enable_net [[$block findBTerm $scan_enable] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set twin ""
+  foreach {plain scan} $scan_twins {
+    if {[regsub "^${plain}(x\[0-9\]+_)" $master_name "${scan}\\1" twin]} break
+    set twin ""
+  }
+  if {$twin eq ""} {
+    if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+      error "flop [$inst getName] ($master_name) has no scan twin"
+    }
+    continue
+  }
+  set name [$inst getName]
+  set scan_inst [odb::dbInst_create $block [$db findMaster $twin] "$name.scan"]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      [$scan_inst findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable_net
+  odb::dbInst_destroy $inst
+  $scan_inst rename $name
+  incr swapped
+}
+puts "scan flops: $swapped"
+
 # Fence the bands between the tiles and the north and south edges for the port buffers
 set core_right [expr {$die_width - $core_margin}]
 add_region port_band EXCLUSIVE [list \

@@ -98,6 +98,11 @@ set bump_pitch 50.0
 set bump_offset 25.0
 set bump_pad 16.0
 
+# Scan
+set scan_enable scan_en
+set scan_twins {DFFHQN SDFH}
+set sync_first_stage {sync.*stage\W*0\W}
+
 # Placement
 set signal_layers M2-M7
 set clock_layers M4-M7
