@@ -338,6 +338,16 @@ eight instances sees a different bump pattern. The block figure is therefore
 taken for each instance, as the drop of the top at the supply pins of that
 instance plus the drop inside the tile scaled to the power of that instance.
 
+The top's M7 straps stand in the gaps between the pin groups of each tile
+edge, in the channels and at the die edges, and one VDD and one VSS strap lie
+either side of each tile's centre. Sign-off takes the supply current of a tile
+in at its centre on each of its M6 straps, and these two straps keep that
+current off the narrow M6 straps. Where a strap crosses the pins of a tile
+edge, it has no vias to the rails in the band or within 1.5 um of the spine
+edge, so that the router reaches every tile pin straight. M8 and M9 carry pairs
+of 2 um VDD and VSS straps at a pitch of 6.25 um, eight pairs to a bump pitch,
+so that three straps of each rail lie under every 16 um bump pad.
+
 Sizes and margins
 -----------------
 

@@ -261,37 +261,103 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 
-# Run M7 straps through the gaps between the tile pins, so that their vias to the rails
-# in the bands and the spine stay clear of every pin
-set spans {}
+# Merge each tile edge's pins into spans, kept apart by edge
+set pin_spans {}
 foreach inst [dict values $tiles] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+  set tile_box [$inst getBBox]
+  foreach side {top bottom} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} {
+        continue
+      }
       set pin [$iterm getBBox]
-      lappend spans [list [microns [$pin xMin]] [microns [$pin xMax]]]
+      if {$side eq "top" && [$pin yMax] == [$tile_box yMax] || $side eq "bottom" && [$pin yMin] == [$tile_box yMin]} {
+        lappend pins [list [microns [$pin xMin]] [microns [$pin xMax]]]
+      }
     }
+    set spans {}
+    foreach pin [lsort -real -index 0 $pins] {
+      lassign $pin low high
+      if {[llength $spans] && $low - [lindex $spans end 1] < $pin_merge_gap} {
+        lset spans end 1 [expr {max([lindex $spans end 1], $high)}]
+      } else {
+        lappend spans [list $low $high]
+      }
+    }
+    set edge_y [microns [expr {$side eq "top" ? [$tile_box yMax] : [$tile_box yMin]}]]
+    set outer [expr {abs($edge_y - ($side eq "top" ? $north_y + $tile_height : $south_y)) < 0.001}]
+    dict set pin_spans "[$inst getName] $side" [list $edge_y $spans $outer]
   }
 }
-set spans [lsort -real -index 0 $spans]
+
+# Place M7 straps in the gaps of each tile edge, in the channels and at the die edges.
+# A strap that crosses the pins of the other edge loses its vias to the rails in front of them below.
 set straps {}
+dict for {key entry} $pin_spans {
+  set family [expr {[lindex $entry 2] ? "band" : "spine"}]
+  set tile_box [[$block findInst [lindex $key 0]] getBBox]
+  set free_from [microns [$tile_box xMin]]
+  set tile_right [microns [$tile_box xMax]]
+  foreach span [concat [lindex $entry 1] [list [list $tile_right $tile_right]]] {
+    lassign $span low high
+    if {$low - $free_from >= $m7_width + 2 * $m7_clearance} {
+      lappend straps [list [expr {($free_from + $low) / 2}] $family]
+    }
+    set free_from [expr {max($free_from, $high)}]
+  }
+}
+set tile_boxes [lsort -real -index 0 [lmap inst [dict values $tiles] {
+  list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]]}]]
 set free_from 0.0
-foreach span [concat $spans [list [list $die_width $die_width]]] {
-  lassign $span low high
+foreach box [concat $tile_boxes [list [list $die_width $die_width]]] {
+  lassign $box low high
   set gap [expr {$low - $free_from}]
   if {$gap >= 2 * $m7_width + 4 * $m7_clearance} {
-    lappend straps [expr {$free_from + $gap / 4}] [expr {$low - $gap / 4}]
-  } elseif {$gap >= $m7_width + 2 * $m7_clearance} {
-    lappend straps [expr {($free_from + $low) / 2}]
+    lappend straps [list [expr {$free_from + $gap / 4}] channel] [list [expr {$low - $gap / 4}] channel]
   }
   set free_from [expr {max($free_from, $high)}]
 }
-set net VDD
-foreach x $straps {
-  add_pdn_stripe -grid top -layer M7 -width $m7_width -nets $net -number_of_straps 1 \
-    -pitch $die_width -offset [expr {$x - $core_margin}]
-  set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+
+# Put a VDD and a VSS strap either side of each tile's centre, where the tile's supply current is taken in
+set centre_straps {}
+foreach inst [dict values $tiles] {
+  set box [$inst getBBox]
+  set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  lappend centre_straps [list [expr {$centre - $centre_strap_offset}] centre VDD] \
+    [list [expr {$centre + $centre_strap_offset}] centre VSS]
 }
-puts "M7 straps: [llength $straps]"
+
+# Drop the straps that crowd a centre strap or each other, and snap them to the M7 tracks
+set m7_pitch [microns [[[ord::get_db_tech] findLayer M7] getPitch]]
+set placed {}
+foreach strap [concat $centre_straps [lsort -real -index 0 $straps]] {
+  set x [expr {round([lindex $strap 0] / $m7_pitch) * $m7_pitch}]
+  set crowded 0
+  foreach other $placed {
+    if {abs([lindex $other 0] - $x) < $m7_width + $m7_spacing} {
+      set crowded 1
+      break
+    }
+  }
+  if {!$crowded} {
+    lappend placed [lreplace $strap 0 0 $x]
+  }
+}
+
+# Alternate the supplies within each family of straps, so that the rails of the bands, where only the
+# band's own straps reach down, meet both supplies every two gaps
+set families {}
+foreach strap [lsort -real -index 0 $placed] {
+  lassign $strap x family net
+  if {$family ne "centre"} {
+    set net [expr {[dict exists $families $family] && [dict get $families $family] eq "VDD" ? "VSS" : "VDD"}]
+    dict set families $family $net
+  }
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -nets $net -number_of_straps 1 \
+    -pitch $die_width -offset [expr {$x - $m7_width / 2 - $core_margin}]
+}
+puts "M7 straps: [llength $placed], [dict size $families] families and the centre pairs"
 
 # Lay M8 and M9 in pairs of VDD and VSS straps, one pair centred on each bump row and column
 foreach layer {M8 M9} {
@@ -311,5 +377,56 @@ define_pdn_grid -name tiles -macro -cells $tile_cell -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# Clear the rail vias and their landing pads from the bands and from the spine's edges in front of every
+# tile pin, so that the router reaches each pin straight. The straps there still join the tiles and the upper layers.
+set keep_out {}
+dict for {key entry} $pin_spans {
+  lassign $entry edge_y spans outer
+  if {[lindex $key 1] eq "top"} {
+    set low $edge_y
+    set high [expr {$outer ? $die_height : $edge_y + $spine_pin_keep}]
+  } else {
+    set low [expr {$outer ? 0.0 : $edge_y - $spine_pin_keep}]
+    set high $edge_y
+  }
+  foreach span $spans {
+    lappend keep_out [list [dbu [expr {[lindex $span 0] - $m7_clearance}]] [dbu $low] \
+      [dbu [expr {[lindex $span 1] + $m7_clearance}]] [dbu $high]]
+  }
+}
+set cleared 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "M2"} {
+          continue
+        }
+      }
+      if {$layer ni {M2 M3 M4 M5 M6}} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach zone $keep_out {
+        lassign $zone x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          odb::dbSBox_destroy $box
+          incr cleared
+          break
+        }
+      }
+    }
+  }
+}
+puts "rail vias cleared in front of tile pins: $cleared"
 
 save_stage floorplan

@@ -90,10 +90,14 @@ set clock_layer M7
 # Power grid
 set rail_width 0.018
 set m7_width 0.544
+set m7_spacing 0.2
 set m7_clearance 0.3
-set upper_width 1.6
-set upper_pitch 10.0
-set upper_shift 2.5
+set centre_strap_offset 0.384
+set pin_merge_gap 1.0
+set spine_pin_keep 1.5
+set upper_width 2.0
+set upper_pitch 6.25
+set upper_shift 1.5
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_pad 16.0
