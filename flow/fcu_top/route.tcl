@@ -48,7 +48,7 @@ puts "router violations [drt::detailed_route_num_drvs]"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 global_route -start_incremental
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $final_hold_margin
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental

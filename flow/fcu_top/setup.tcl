@@ -256,5 +256,7 @@ set route_iterations 64
 # Repair hold at global route to just under zero, which stops the padding of ends that already meet it:
 # with the tree's margin kept, that padding took 1,250 buffers in a trial
 set route_hold_margin -0.1
+# Keep some hold margin on the extracted wires, because flat timing reads the tiles' own wires and paths
+set final_hold_margin 4
 # Detailed routing starts only within this much of met timing at global route
 set route_slack_floor 10
