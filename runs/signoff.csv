@@ -1,5 +1,8 @@
 name,figure,value
+fcu_tile,bench_beat_to_lookup_cycles,4
 fcu_tile,bench_cell_interval_cycles,8
+fcu_tile,bench_depth_to_cell_cycles,16
+fcu_tile,bench_lookup_cycles,2
 fcu_tile,bench_rx_beats_per_cycle,128
 fcu_tile,cell_area_um2,4626.06
 fcu_tile,core_area_um2,7846.96
