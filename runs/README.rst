@@ -164,3 +164,91 @@ of each run that decided something.
      - 0
      - 35,575 and 8 tiles
      - top_spine.rst
+   * - tile sign-off with record
+     - 8280dcd
+     - tile
+     - whole sign-off, all but record pass; record row written
+     - +121.1 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0
+     - 4,626 um2 of cells
+     - signoff.csv
+   * - final-top, stitched scan, grid trial
+     - eadfbd2 with a trial grid
+     - top
+     - GDS, sign-off ``--only ir``
+     - +84.8 ps
+     - 0
+     - +5.9 ps
+     - 0 over real capacity
+     - 0
+     - IR VDD 4.87%, VSS 6.39%, FAIL
+     - top_scan_and_grid.rst
+   * - final-top, stitched scan, new grid
+     - 65b5486
+     - top
+     - GDS
+     - +87.3 ps
+     - 0
+     - +5.8 ps
+     - 4,403 edges over adjusted capacity, 0 over real
+     - 0
+     - 35,190 and 8 tiles
+     - top_scan_and_grid.rst
+   * - top sign-off, IR and slack
+     - 65b5486
+     - top
+     - sign-off ``--only ir``, ``--only slack,electrical``
+     - +85.5 ps
+     - 0
+     - +6.0 ps
+     - n/a
+     - n/a
+     - IR VDD 1.30%, VSS 1.16%
+     - top_scan_and_grid.rst
+   * - top sign-off with record
+     - 166aea5
+     - top
+     - whole sign-off, 28 pass, ``levels`` fails on the tile's run
+     - +85.5 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - 0
+     - IR VDD 1.30%, VSS 1.16%
+     - top_scan_and_grid.rst
+   * - tile sign-off
+     - 166aea5
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - +121.1 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0
+     - 4,626 um2 of cells
+     - fcu_tile_signoff.txt
+   * - own checks on the final layouts
+     - 166aea5
+     - both
+     - scan, reset, flat timing, clocks, Vt, per-instance IR, floorplan
+     - +92.1 ps flat
+     - 0
+     - +3.8 ps flat
+     - n/a
+     - n/a
+     - all pass; per-instance IR 1.63% to 1.91%
+     - top_scan_and_grid.rst
+   * - CI from a clean clone
+     - 166aea5
+     - both
+     - make ci, passed in 19 min 38 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
