@@ -252,3 +252,14 @@ of each run that decided something.
      - n/a
      - n/a
      - n/a
+   * - top sign-off
+     - 708d7a5
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +85.5 ps
+     - 0
+     - +6.0 ps
+     - 0
+     - 0
+     - IR VDD 1.30%, VSS 1.16%
+     - fcu_top_signoff.txt

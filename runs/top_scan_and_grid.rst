@@ -141,7 +141,9 @@ which reads the tile's run::
 
 That tile run was the one at 8280dcd, which had failed only its record check
 while it wrote the three missing latency figures. The tile was signed off
-again on the same layout, and the top's whole run was made once more; their
-summaries are ``fcu_tile_signoff.txt`` and ``fcu_top_signoff.txt``. The
+again on the same layout (SIGNOFF PASS, 27 checks), and the top's whole run
+at commit 708d7a5 then gave SIGNOFF PASS with 30 checks, its record within 2%
+of the figures written before. Their summaries are ``fcu_tile_signoff.txt``
+and ``fcu_top_signoff.txt``. The
 timing audit of the top, the longest part of a run, grew from 41 to 62
 minutes with the chains stitched.
