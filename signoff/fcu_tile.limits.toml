@@ -68,3 +68,8 @@ input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Outline: a 2:1 rectangle at 58% utilization (127.44 x 63.72 um at RTL freeze), with 1% for rounding to rows
+[[goal]]
+figure = "die_area_um2"
+max = 8200.0

@@ -103,3 +103,9 @@ max = 6.0
 [[goal]]
 figure = "bench_lookup_cycles"
 max = 4.0
+
+# Outline: two rows of four tiles of that outline around the spine, with channels of 12 um at most
+# (554.256 x 152.28 um at RTL freeze, with 10.368 um channels)
+[[goal]]
+figure = "die_area_um2"
+max = 85200.0
