@@ -12,9 +12,6 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Hold scan_en high, because this mode times the chains and the gates' test enables
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
@@ -25,7 +22,7 @@ set outside [at_mean_arrival core_clk]
 set register_side [at_mean_arrival reg_clk]
 
 # Every port at 30% of the shift period
-set core_inputs {rx_valid rx_sop rx_data tx_ready qd_depth lk_req_valid lk_req_group lk_req_prio}
+set core_inputs {scan_en rx_valid rx_sop rx_data tx_ready qd_depth lk_req_valid lk_req_group lk_req_prio}
 set core_outputs {tx_valid tx_sop tx_data lk_rsp_valid lk_rsp_mask}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend core_inputs "scan_in\[$chain\]"
@@ -43,6 +40,15 @@ set_input_delay {*}$register_side -max 3000 $register_inputs
 set_input_delay {*}$register_side -min 0 $register_inputs
 set_output_delay {*}$register_side -max 3000 $register_outputs
 set_output_delay {*}$register_side -min 0 $register_outputs
+
+# Scan enable, against each domain's own clock
+# One pin enables the scan flops of both domains, so it is timed to the reg_clk chain against reg_clk too.
+set_input_delay {*}$register_side -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register_side -min 0 -add_delay [get_ports scan_en]
+# Cut its launch against core_clk into reg_clk registers, which the clocks' being unrelated makes no path
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# Cut its launch against reg_clk into core_clk registers, for the same reason
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Bound the asynchronous core reset from its pin to the first synchronizer stage
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]

@@ -33,6 +33,7 @@ report_cts -out_file [stage_dir cts]/cts.rpt
 # Read the constraints again, so that port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+free_scan_enable $scan_enable $clock_port
 estimate_parasitics -placement
 
 # Repair setup at the slow corner and hold at every corner

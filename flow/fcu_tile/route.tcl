@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 open_stage cts
 define_corner_scenes {SS FF TT}
+free_scan_enable $scan_enable core_clk
 set_dont_use $dont_use_cells
 set_max_transition $output_max_slew [all_outputs]
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -194,6 +194,7 @@ set_dont_touch [concat $branches $delays $trunk_nets]
 # Read the constraints again, so that port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+free_scan_enable $scan_enable core_clk
 estimate_parasitics -placement
 report_top_clock cts
 

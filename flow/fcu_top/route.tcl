@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 open_top_stage cts
+free_scan_enable $scan_enable core_clk
 
 # Route globally, which stops only where a gcell edge has no free track left. Edges over the adjusted
 # capacity that still have free tracks go on to detailed routing.

@@ -61,3 +61,12 @@ proc report_vt_share {} {
     puts [format "vt %-3s %6d cells  %5.1f%%" $flavor $count [expr {100.0 * $count / $total}]]
   }
 }
+
+# Let the scan enable switch, with the shift mode's minimum delay alone
+# The functional constraints hold it at 0, which leaves its tree out of hold repair. Sign-off's shift mode times
+# it from the registers' mean clock arrival with no minimum delay, and gives its setup 7 ns, which a functional
+# period can't express, so its setup is left to that mode. Call this after the tree is built.
+proc free_scan_enable {port clock} {
+  unset_case_analysis [get_ports $port]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+}
