@@ -25,7 +25,7 @@ TILE_EQUIV := build/fcu_tile/equiv
 # The netlist that the equivalence check proves, and the database that the early sign-off run reads
 TILE_EQ_NETLIST ?= build/fcu_tile/place/fcu_tile.v
 TILE_EARLY ?= build/fcu_tile/place/fcu_tile.def
-TOP_EARLY ?= $(TOP_NETLIST)
+TOP_EARLY ?= build/fcu_top/place/fcu_top.def
 
 # Content stamps
 # A stage depends on a stamp that holds the hash of its inputs' content and is rewritten only when that hash
@@ -44,6 +44,7 @@ ifeq ($(filter flow/top.mk,$(MAKEFILE_LIST)),)
 endif
 -include tests/tests.mk
 -include scripts/checks.mk
+-include flow/views.mk
 
 .PHONY: all ci mutants synth synth-tile synth-top lint bench equiv-tile early-tile early-top FORCE
 FORCE:
@@ -66,10 +67,10 @@ $(TOP_SYNTH)/inputs.hash: FORCE
 # Lint
 lint: lint-tile lint-top
 
-# Bench on the RTL, at both levels, then the mutants that it must catch
+# Bench on the RTL at both levels, with its coverage now that the RTL is frozen, then the mutants that it must catch
 bench:
-	signoff run signoff/fcu_tile.toml --only lock,design,bench --out build/signoff/fcu_tile.bench
-	signoff run signoff/fcu_top.toml --only lock,design,bench --out build/signoff/fcu_top.bench
+	signoff run signoff/fcu_tile.toml --only lock,design,bench,coverage --out build/signoff/fcu_tile.bench
+	signoff run signoff/fcu_top.toml --only lock,design,bench,coverage --out build/signoff/fcu_top.bench
 
 mutants:
 	signoff run signoff/fcu_top.toml --only mutants -j 8 --out build/signoff/fcu_top.mutants
@@ -101,13 +102,14 @@ ci: bench
 	$(MAKE) early-top
 
 # Sign-off of both levels from the layouts, then the project's own checks; every step runs, and the target
-# fails if any of them did
+# fails if any of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) final-tile views-tile final-top
 	@failed=""; \
-	signoff run signoff/fcu_tile.toml -j 8 --out build/signoff/fcu_tile.record || failed="$$failed fcu_tile"; \
-	signoff run signoff/fcu_top.toml -j 12 --out build/signoff/fcu_top.record || failed="$$failed fcu_top"; \
+	signoff run signoff/fcu_tile.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/fcu_tile.record || failed="$$failed fcu_tile"; \
+	signoff run signoff/fcu_top.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/fcu_top.record || failed="$$failed fcu_top"; \
 	$(MAKE) checks-tile || failed="$$failed checks-tile"; \
 	$(MAKE) checks-top || failed="$$failed checks-top"; \
 	$(MAKE) -k checks || failed="$$failed checks"; \

@@ -69,6 +69,8 @@ $(TOP_RESULTS)/place/fcu_top.odb: $(TOP_RESULTS)/place/inputs.hash
 	$(call check_stage_log,$(@D)/place.log)
 	cat $(@D)/summary.txt
 
+$(TOP_RESULTS)/place/fcu_top.def: $(TOP_RESULTS)/place/fcu_top.odb
+
 $(TOP_RESULTS)/cts/fcu_top.odb: $(TOP_RESULTS)/cts/inputs.hash
 	$(call top_stage,$(PNR),clock.tcl)
 	$(call check_stage_log,$(@D)/clock.log)
