@@ -2,10 +2,14 @@
 include = "signoff/fcu_tile.limits.toml"
 design = "designs/fcu_tile.json"
 
+# Folder of the layouts and views, which a trial run can point elsewhere with -D layout=FOLDER
+[vars]
+layout = "build"
+
 [files]
-synth = "build/fcu_tile/synth/fcu_tile.v"
-def = "build/fcu_tile/final/fcu_tile.def"
-gds = "build/fcu_tile/final/fcu_tile.gds"
+synth = "$layout/fcu_tile/synth/fcu_tile.v"
+def = "$layout/fcu_tile/final/fcu_tile.def"
+gds = "$layout/fcu_tile/final/fcu_tile.gds"
 
 [[mode]]
 name = "func"

@@ -4,10 +4,14 @@ design = "design.json"
 # The block is timed and simulated flat with eight tiles, so give every tool three times its usual time
 patience = 3
 
+# Folder of the layouts and views, which a trial run can point elsewhere with -D layout=FOLDER
+[vars]
+layout = "build"
+
 [files]
-synth = "build/fcu_top/synth/fcu_top.v"
-def = "build/fcu_top/final/fcu_top.def"
-gds = "build/fcu_top/final/fcu_top.gds"
+synth = "$layout/fcu_top/synth/fcu_top.v"
+def = "$layout/fcu_top/final/fcu_top.def"
+gds = "$layout/fcu_top/final/fcu_top.gds"
 
 [[mode]]
 name = "func"
@@ -20,9 +24,9 @@ sdc = ["constraints/fcu_top.shift.sdc"]
 # Hardened tile, from its own layout
 [[macro]]
 name = "fcu_tile"
-lef = "build/fcu_tile/views/fcu_tile.lef"
-gds = "build/fcu_tile/final/fcu_tile.gds"
-lib = { slow = "build/fcu_tile/views/fcu_tile_SS.lib", typical = "build/fcu_tile/views/fcu_tile_TT.lib", fast = "build/fcu_tile/views/fcu_tile_FF.lib" }
+lef = "$layout/fcu_tile/views/fcu_tile.lef"
+gds = "$layout/fcu_tile/final/fcu_tile.gds"
+lib = { slow = "$layout/fcu_tile/views/fcu_tile_SS.lib", typical = "$layout/fcu_tile/views/fcu_tile_TT.lib", fast = "$layout/fcu_tile/views/fcu_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
