@@ -82,12 +82,16 @@ define sta_session
 	$(call require,$(2) $(3) $(4) $(5) $(6))
 	@mkdir -p $(@D)
 	@echo "sta session: $(1) in $(session_mode) at $(session_corner), $(strip $(5)), log in $(basename $@).log"
-	@DESIGN=$(1) NETLISTS='$(strip $(2))' TOP_SPEF='$(strip $(3))' BLOCK_SPEFS='$(if $(strip $(4)),$(TILE_CELL) $(strip $(4)))' \
+	@DESIGN=$(1) HOPS='$(if $(filter fcu_top,$(1)),$(SCAN_HOPS))' NETLISTS='$(strip $(2))' TOP_SPEF='$(strip $(3))' BLOCK_SPEFS='$(if $(strip $(4)),$(TILE_CELL) $(strip $(4)))' \
 	  SDC=$(strip $(5)) MODE=$(session_mode) CORNER=$(session_corner) \
 	  LIBERTY='$(strip $(call check_libs,$(session_corner)) $(6))' OUT=$@ \
 	  timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit scripts/level_timing.tcl 2>&1 \
 	  | tee $(basename $@).log | awk '/^level_timing:|^Error/ { print; fflush() }'
 endef
+
+# Scan hops from one tile to the next, reported at the top and flat: two tiles side by side, and the hop across
+# the die from the north row's east end to the south row's west end
+SCAN_HOPS := u_tile_0/scan_out[0] u_tile_1/scan_in[0] u_tile_3/scan_out[0] u_tile_4/scan_in[0]
 
 session_libs = $$(call check_libs,$$(word 2,$$(subst _, ,$$*)))
 sessions = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(1)/$(mode)_$(corner).tsv))
@@ -135,15 +139,18 @@ $(CHECKS)/top_%/fcu_top.v: $(CHECKS)/top_%/def.hash scripts/placed_netlist.tcl
 	  || { tail -20 $(@D)/placed_netlist.log; exit 1; }
 
 # Flat timing in both modes at both corners
-check-flat-timing: $(FLAT_SESSIONS)
+check-flat-timing: $(FLAT_SESSIONS) $(TILE_SESSIONS) $(TOP_SESSIONS)
 	$(call require,$(CHECK_TILE_NETLIST) $(CHECK_TILE_SPEF) $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF))
-	python3 scripts/flat_timing.py $(CHECK_TOP)/flat --blocks $(TILE_CELL)=$(TILE_COUNT) --top-stage $(CHECK_TOP_STAGE)
+	python3 scripts/flat_timing.py $(CHECK_TOP)/flat --blocks $(TILE_CELL)=$(TILE_COUNT) --top-stage $(CHECK_TOP_STAGE) \
+	  --levels tile=$(CHECKS)/tile top=$(CHECK_TOP)/top
 
-# Show that flat timing fails on the tile with a hold uncertainty far over the specification's
+# Show that flat timing fails on the tile with a hold uncertainty far over the specification's, and with the
+# scan enable held at 1 in shift mode, which leaves the enable pins untimed
 BAD_TIMING := $(CHECKS)/bad/timing
 $(BAD_TIMING)/fcu_tile.%.sdc: constraints/fcu_tile.%.sdc
 	@mkdir -p $(@D)
-	{ cat $<; echo 'set_clock_uncertainty -hold 100 [get_clocks core_clk]'; } > $@
+	{ cat $<; echo 'set_clock_uncertainty -hold 100 [get_clocks core_clk]'; \
+	  if [ $* = shift ]; then echo 'set_case_analysis 1 [get_ports scan_en]'; fi; } > $@
 
 $(BAD_TIMING)/%.tsv: $(CHECKS)/tile/inputs.hash $(BAD_TIMING)/fcu_tile.$$(word 1,$$(subst _, ,$$*)).sdc \
   scripts/level_timing.tcl $(session_libs)
@@ -151,6 +158,8 @@ $(BAD_TIMING)/%.tsv: $(CHECKS)/tile/inputs.hash $(BAD_TIMING)/fcu_tile.$$(word 1
 
 check-flat-timing-bad: $(call sessions,$(BAD_TIMING))
 	$(call expect_failure,python3 scripts/flat_timing.py $(BAD_TIMING),$(BAD_TIMING)/flat_timing.txt,FAIL func SS: hold slack)
+	@grep -q -- 'FAIL shift SS: .* scan enable pins have no hold check' $(BAD_TIMING)/flat_timing.txt \
+	  || { echo "flat_timing: the bad case did not fail on its untimed scan enables"; exit 1; }
 
 # Clock insertion, skew and slew at the tile, at the top and flat
 check-clock-tree: $(TILE_SESSIONS) $(TOP_SESSIONS) $(FLAT_SESSIONS)

@@ -25,7 +25,7 @@ def read_table(path):
     """Read one session's table, in ps, and refuse any line that it does not know"""
     if not os.path.isfile(path):
         raise TableError(f"{path} is missing, so that session did not finish")
-    table = {"path": path, "slack": {}, "limits": [], "pins": [], "blocks": []}
+    table = {"path": path, "slack": {}, "enable": {}, "limits": [], "pins": [], "blocks": []}
     scale = None
     ended = False
     for line_number, line in enumerate(open(path).read().splitlines(), 1):
@@ -42,6 +42,10 @@ def read_table(path):
         elif kind == "slack" and len(fields) == 5 and scale:
             worst, total, count = (number(value, path, line_number) for value in fields[2:])
             table["slack"][fields[1]] = {"worst": worst * scale, "total": total * scale, "count": int(count)}
+        elif kind == "enable" and len(fields) == 5 and scale:
+            worst, timed, pins = (number(value, path, line_number) for value in fields[2:])
+            table["enable"][fields[1]] = {"worst": worst * scale if timed else math.inf, "timed": int(timed),
+                                          "pins": int(pins)}
         elif kind in ("unclocked_registers", "unannotated_drivers") and len(fields) == 2:
             table[kind] = int(number(fields[1], path, line_number))
         elif kind == "limit" and len(fields) == 4 and scale:
@@ -61,6 +65,8 @@ def read_table(path):
             raise TableError(f"{path} has no {key} line")
     if set(table["slack"]) != {"setup", "hold"}:
         raise TableError(f"{path} lacks a setup or a hold line")
+    if set(table["enable"]) != {"setup", "hold"}:
+        raise TableError(f"{path} lacks a scan enable setup or hold line")
     if not ended:
         raise TableError(f"{path} has no end line")
     return table

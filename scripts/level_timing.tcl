@@ -66,6 +66,28 @@ foreach {check side} {setup max hold min} {
     [sta::endpoint_violation_count $side]] \t]
 }
 
+# Record the worst slack at the scan enables
+# These are the scan flops' and clock gates' SE pins, and the scan_en pins of blocks read as timing views.
+set enables {}
+foreach pin [get_pins -hierarchical {*/SE */scan_en}] {
+  if {![get_property $pin is_hierarchical]} {
+    lappend enables $pin
+  }
+}
+foreach {check property} {setup slack_max hold slack_min} {
+  set worst 1e30
+  set timed 0
+  foreach pin $enables {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && abs($slack) < 1e20} {
+      incr timed
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  puts $table [join [list enable $check $worst $timed [llength $enables]] \t]
+}
+progress "scan enables read, [llength $enables] pins"
+
 # Count registers without a clock and drivers without parasitics
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
@@ -88,6 +110,29 @@ progress "slack read"
 set paths [file rootname $out].paths.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap} -digits 1 > $paths
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap} -digits 1 >> $paths
+
+# Report the paths through the given pairs of pins, such as the scan hops from one tile to the next
+if {[info exists ::env(HOPS)] && $::env(HOPS) ne ""} {
+  set hops [file rootname $out].hops.rpt
+  file delete -force $hops
+  foreach {from to} $::env(HOPS) {
+    foreach side {min max} {
+      report_checks -path_delay $side -through [get_pins $from] -through [get_pins $to] \
+        -format full_clock_expanded -digits 1 > $hops.part
+      set file [open $hops.part]
+      set report [read $file]
+      close $file
+      if {![regexp {slack \((MET|VIOLATED)\)} $report]} {
+        error "no $side path from $from to $to"
+      }
+      set file [open $hops a]
+      puts $file "# $side path from $from to $to\n$report"
+      close $file
+    }
+  }
+  file delete $hops.part
+  progress "hops reported in $hops"
+}
 
 # Read back the clock-path slew limits as the timer holds them
 write_sdc -no_timestamp [file rootname $out].sdc
