@@ -375,7 +375,9 @@ both sides of the tile boundary.
 
 The status builder compares each segment of the tile status with a copy of
 the value last sent, and sends one differing segment per cycle. When both
-differ, the segment not sent in the previous cycle goes first. The value sent
+differ, the segment other than the one sent last goes first, and segment 0
+goes first if none has been sent since reset. This holds after idle cycles
+too, so two segments that keep changing are sent alternately. The value sent
 becomes the new copy. A level registered at edge ``e`` is sent at edge
 ``e+1`` when no other segment waits.
 
@@ -447,6 +449,14 @@ and their values from the bitmap as it stands then. The summary of beat 7 is
 taken from the same snapshot. A segment that changes
 after it is taken becomes pending again and goes in a later cell.
 
+The cell boundary is the edge at which the cell is loaded, four edges before
+its beat 0 reaches ready links, and the pending flags, the bitmap and the
+control bits are taken as they stand after the edge before it. A segment sent
+on the spine at edge ``s`` is pending and in the bitmap after edge ``s+2``, so
+it is in the first cell whose beat 0 reaches ready links at edge ``s+7`` or
+later, unless other pending segments fill the slots. For a depth sampled at
+edge ``e`` that is the cell launched at edge ``e+9`` to ``e+16``.
+
 - With refresh enabled, slot C carries the next segment of the refresh
   sequence and slots A and B take pending segments. The refresh slot sends
   the segment's current value, so it also clears that segment's pending flag,
@@ -455,7 +465,9 @@ after it is taken becomes pending again and goes in a later cell.
 - Pending segments are taken in round-robin order: the search starts after
   the last segment taken by a slot A, B or C from the pending set (at segment
   0 after reset), and goes up from there, modulo 16. Slots are filled in
-  order A, B, C; unused ones are empty.
+  order A, B, C; unused ones are empty. The refresh slot is not taken from
+  the pending set and does not move the search, even when it clears a
+  pending flag.
 
 The refresh sequence is 17 cells long: segments 0 to 15 and then one repeat,
 and the repeated segment moves on by one with every pass (0 in the first pass
@@ -507,8 +519,19 @@ All four signals change on ``reg_clk`` edges. The request is synchronized into
 synchronized back. ``reg_ack`` rises within 10 ``reg_clk`` cycles of the edge
 that samples ``reg_req`` and falls within 10 of the edge that samples it low.
 Only one access exists at a time, so two accesses never meet. A read returns
-the register's value at the ``core_clk`` edge at which it is executed; a
-write takes effect at that edge.
+the register's value at the ``core_clk`` edge at which it is executed, before
+any update at that edge; a write takes effect at that edge.
+
+Each crossing has two synchronizer stages, which bounds the executing edge.
+The request is sampled at a ``reg_clk`` edge and passes two ``core_clk``
+stages, so it is executed at the third ``core_clk`` edge after that sampling
+edge at the earliest. The completion passes two ``reg_clk`` stages and then
+sets the ``reg_ack`` register, so ``reg_ack`` rises at the third ``reg_clk``
+edge after the executing edge at the earliest. The executing edge therefore
+lies at least two ``reg_clk`` cycles (8 ns) before the edge at which
+``reg_ack`` rises. A ``BITMAP`` word read at edge ``x`` holds the segments
+that the tiles sent on the spine by edge ``x-3``, which includes a depth
+sampled at edge ``x-5`` when its segment was sent without waiting.
 
 Registers
 ~~~~~~~~~
@@ -578,6 +601,9 @@ off 384; pair B on 768, off 640, for every priority.
 Broadcast enable. When it is cleared, the cell being sent is completed and no
 further cell is started; pending flags keep collecting changes. When it is
 set again, cells restart at the next cell boundary of the beat counter.
+Both control bits act from the first cell boundary after the edge at which
+the write executes, so a cell whose beat 0 reaches ready links 5 or more
+edges after that edge sees the new value.
 
 Age interval. A tick is sent to every tile once every ``AGE_INTERVAL``
 cycles. A write restarts the interval count.

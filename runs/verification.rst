@@ -70,3 +70,136 @@ start rule one edge longer, forgets the inverted check of an invalidated cell,
 misses a check mismatch in the error count, or bounds the peer's staleness at
 64 edges fails its run; so do RTL copies with the refresh and withdraw codes
 swapped, the cell check not inverted, or a threshold reset value of 513.
+
+Packing rules and register windows held to the interface
+--------------------------------------------------------
+
+Runs: ``--only lock,design,bench``, ``--only coverage`` and ``--only mutants``
+(4 jobs) at both levels, on the working tree on top of cce42da. The mutant
+runs before the change used cce42da as committed.
+
+The model used to run 320 packers, one for each combination of four tie
+rules, a lead of 1 to 10 edges, a value lead of 0 or 1, the refresh slot
+moving the round-robin pointer or not and two pointer starts, and kept every
+one that the reference link did not contradict. It also took the summary from
+any bitmap within 16 edges of the cell, a ``CONTROL`` write up to 24 edges
+after ``reg_ack``, a ``BITMAP`` word up to 16 edges older than the request and
+the first cell after reset at whatever edge the first reset showed. A design
+with a pipeline stage before the packer or another tie rule passed every
+packing check.
+
+The Champagne-FCU interface now states each of these points once, and the
+model checks that single reading. It runs one reference packer: the segment
+other than the one sent last goes first, segment 0 after reset; a segment
+sent on the spine at edge ``s`` goes in the first cell launched at ``s+7`` or
+later; values and summary come from the pending flags' snapshot; the refresh
+slot does not move the search, which starts at segment 0; the first cell
+after reset is launched 11 edges after the core leaves reset. No point is
+kept free. Fifteen other readings, each changing one point, still run, but
+only to name the point in the message when a cell contradicts the reference.
+While a ``CONTROL`` write may or may not have reached a cell boundary, the
+reference packer is split into one copy for each value of the refresh bit,
+and the cells decide between them.
+
+The windows follow from the two-stage crossings of the register port (the
+interface's section on the register port). An access executes no earlier than
+the third ``core_clk`` edge after the ``reg_clk`` edge that samples the
+request, and at least 8 edges before ``reg_ack`` rises. A control bit acts
+from the next cell boundary, 5 edges before beat 0 on a ready link, so a cell
+launched up to 7 edges after the sampling edge must show the old value and
+one launched from 3 edges before ``reg_ack`` the new one. A ``BITMAP`` word
+must match the segments sent between the sampling edge and 11 edges before
+``reg_ack``, and the other registers their value between 2 edges after the
+sampling edge and 9 before ``reg_ack``. The model runs 8 edges behind the
+ports (4 before), so that the acknowledge is known when those cells are
+judged. Under the simulator a request driven with a non-blocking assignment
+at a ``reg_clk`` edge was already sampled at that edge, so the requester now
+changes ``reg_req`` and its fields 0.4 ns after the edge, and the sampling
+edge is unambiguous. The RTL executes 8 edges after the sampling edge and
+raises ``reg_ack`` 12 edges after the execution (9 at least in the reset
+runs), inside both bounds.
+
+Every run passes at both levels (19.3 s of simulation together at the top,
+26.7 s through the tile's configuration). Each run prints ``packing rules:
+the interface's reading holds; other readings alive: none``. Coverage is
+still 100% of lines and branches (506 and 187 at the top, 227 and 78 at the
+tile).
+
+.. list-table:: Mutants before and after
+   :header-rows: 1
+
+   * - Run
+     - All drawn
+     - Control logic
+     - Survivors
+   * - Top, cce42da
+     - 28 of 30
+     - 20 of 20
+     - stream beat count guard, drop counter bit 18
+   * - Top, working tree on top of cce42da (689 s)
+     - 28 of 30
+     - 20 of 20
+     - the same two
+   * - Tile, cce42da
+     - 30 of 30
+     - 19 of 20
+     - stream write enable without a stream beat
+   * - Tile, working tree on top of cce42da (270 s)
+     - 30 of 30
+     - 19 of 20
+     - the same one
+
+No new survivor appeared. The three survivors are the ones explained above:
+bit 18 of a drop counter needs more drops than the bench's time allows, and
+the other two act only on a stream that the top never sends.
+
+Each new check was seen to fail. The faulty RTL was a copy in the build
+folder, switched by a plusarg, and the faulty model a copy with one constant
+or the reference reading changed. The bench of cce42da was run on the same
+RTL copies.
+
+.. list-table:: Checks seen failing
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Bad input
+     - Bench of cce42da
+     - This bench, first message
+   * - Status builder starting with segment 1 after reset
+     - passes
+     - ``test=latency`` edge 58, cell contradicts the packing rules; fits
+       the tie rule that starts with segment 1
+   * - A register stage added on each station's spine input
+     - fails only the latency figure (17 edges)
+     - edge 60, beat 3 of the cell launched at edge 57; fits lead 8
+   * - Round-robin search starting at segment 1
+     - passes
+     - edge 57, beat 0; fits the search starting at segment 1
+   * - Summary sampled one edge later
+     - passes
+     - edge 800, summary 03, expected 00 from the boundary's bitmap
+   * - Beat counter starting at 1
+     - passes
+     - edge 32, ``tx_valid`` before edge 33, the first launch after reset
+   * - Control bits delayed 10 edges
+     - passes ``test=registers``
+     - edge 10337, the boundary at edge 10333 still sees broadcast enable 1
+       after a write acknowledged at edge 10338
+   * - ``BITMAP`` reads 10 edges stale
+     - passes ``test=workload``
+     - edge 1399, read of 0100 outside the segments sent at edges 1362 to
+       1371
+   * - Model with value lead 1, or with the refresh slot moving the pointer
+     -
+     - edge 58 or 65; the cell fits the interface's reading
+   * - Model with the earliest execution 10 or 14 edges after the sampling
+       edge, or the latest 13 before ``reg_ack``
+     -
+     - ``test=workload`` bitmap reads, and with 14 the cell after refresh
+       is switched off in ``test=registers``
+
+The RTL reads refresh enable in the cycle before the boundary, one edge
+earlier than broadcast enable. Since the RTL raises ``reg_ack`` at least 9
+edges after it executes a write, no cell at the ports can show the difference.
+The counter windows (16 and 24 edges) and the age tick window rest on delays
+that the interface leaves to the implementation, and were not changed.

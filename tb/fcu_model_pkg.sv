@@ -14,8 +14,10 @@ package fcu_model_pkg;
   localparam int GROUPS = fcu_pkg::NUM_GROUPS;
 
   // record ring, model lag and history depth
+  // The model runs eight edges behind the ports, so that a register acknowledge is known before the cell
+  // launched three edges ahead of it, which must already see the write.
   localparam int RING = 32;
-  localparam int LAG = 4;
+  localparam int LAG = 8;
   localparam int HISTORY = 256;
 
   // The last link of the chip is never stalled, so it shows the stream as the top sends it.
@@ -26,12 +28,24 @@ package fcu_model_pkg;
   localparam int TICK_LATE = 10;
   localparam int COUNTER_LATENCY = 24;
   localparam int CELL_COUNT_SLACK = 16;
-  localparam int BITMAP_SLACK = 16;
-  localparam int CONTROL_SETTLE = 24;
+
+  // packing edges: a segment sent at edge s is in the first cell launched at s + LEAD or later
+  localparam int LEAD = 7;
+  localparam int BOUNDARY_TO_LAUNCH = 4;
+  localparam int FIRST_LAUNCH = 11;
+
+  // A register access executes no earlier than the third core_clk edge after the reg_clk edge that samples
+  // the request, and no later than two reg_clk cycles (8 edges) before reg_ack rises. A bitmap word read at
+  // that edge holds the segments sent BITMAP_LAG edges earlier.
+  localparam int EXECUTE_EARLIEST = 3;
+  localparam int EXECUTE_LATEST = 8;
+  localparam int BITMAP_LAG = 3;
+
+  // other readings, run only to name the point that a failing cell contradicts
+  localparam int OTHER_LEAD_MIN = 1;
+  localparam int OTHER_LEAD_MAX = 10;
   localparam int SUMMARY_EARLY = 16;
   localparam int SUMMARY_LATE = 7;
-  localparam int LEAD_MIN = 1;
-  localparam int LEAD_MAX = 10;
 
   // A peer is corrected within 17 cells, plus depth to cell, the cell itself and up to four beats of trailing.
   localparam int PEER_BOUND = 17 * 8 + 16 + 8 + 4;
@@ -117,6 +131,10 @@ package fcu_model_pkg;
   // Status builders of all tiles, for one reading of the tie between segments
   // ---------------------------------------------------------------------------
 
+  // Policy 0 is the interface's rule: when both segments differ, the one not sent last goes first, and
+  // segment 0 after reset. Policy 1 starts with segment 1, and policies 2 and 3 take segment 0 or 1
+  // after a cycle that sent nothing.
+
   class status_builder;
     int policy;
     logic [63:0] copy [TILES][2];
@@ -185,22 +203,23 @@ package fcu_model_pkg;
   endclass
 
   // ---------------------------------------------------------------------------
-  // Cell packer, for one reading of the points the specification leaves open
+  // Cell packer
   // ---------------------------------------------------------------------------
 
-  // The model runs one packer for every combination of these readings and drops each one that a cell on
-  // the reference link contradicts; a cell that no reading explains is a mismatch. The readings are the
-  // segment sent first when both differ after an idle cycle, the edges from a segment leaving its tile to
-  // the cell that can carry it (lead), whether the value taken is one edge newer than the pending flag,
-  // whether the refresh slot moves the round-robin pointer, and where the pointer starts.
+  // The reference packer follows the interface's packing rules. Each other reading changes one of its
+  // points (the tie between segments, the lead from the spine to the cell, values one edge newer than the
+  // pending flags, the refresh slot moving the round-robin pointer, the search starting at segment 1).
+  // They never pass a cell: they are run only to name the point when a cell contradicts the reference.
   class packer;
     string name;
+    bit reference;
     int lead;
     int value_lead;
     bit pointer_counts_refresh;
     int pointer_reset;
     status_builder builder;
     bit alive;
+    bit refresh;
     string failure;
     logic [15:0] pending;
     int consumed;
@@ -208,18 +227,19 @@ package fcu_model_pkg;
     int refresh_index;
     int refresh_pass;
     int sequence_number;
-    logic [SUMMARY_EARLY+SUMMARY_LATE:0] summary_offsets;
     logic [31:0] beat [8];
     int slot_count;
 
-    function new(status_builder builder, int lead, int value_lead, bit pointer_counts_refresh, int pointer_reset);
+    function new(string name, status_builder builder, int lead, int value_lead, bit pointer_counts_refresh,
+                 int pointer_reset);
+      this.name = name;
       this.builder = builder;
       this.lead = lead;
       this.value_lead = value_lead;
       this.pointer_counts_refresh = pointer_counts_refresh;
       this.pointer_reset = pointer_reset;
-      name = $sformatf("tie %0d, lead %0d, value lead %0d, refresh moves pointer %0d, pointer reset %0d",
-                       builder.policy, lead, value_lead, pointer_counts_refresh, pointer_reset);
+      reference = (builder.policy == 0 && lead == LEAD && value_lead == 0 && !pointer_counts_refresh &&
+                   pointer_reset == SEGMENTS - 1);
       alive = 1'b1;
       failure = "";
       clear(0);
@@ -229,12 +249,30 @@ package fcu_model_pkg;
       pending = '0;
       consumed = edge_index;
       pointer = pointer_reset;
+      refresh = CONTROL_RESET[1];
       refresh_index = 0;
       refresh_pass = 0;
       sequence_number = 0;
-      summary_offsets = '1;
       for (int j = 0; j < 8; j++) beat[j] = '0;
       slot_count = 0;
+    endfunction
+
+    // Copy the state, for a cell that may see either value of a control bit
+    function packer twin();
+      packer other;
+      other = new(name, builder, lead, value_lead, pointer_counts_refresh, pointer_reset);
+      other.alive = alive;
+      other.refresh = refresh;
+      other.failure = failure;
+      other.pending = pending;
+      other.consumed = consumed;
+      other.pointer = pointer;
+      other.refresh_index = refresh_index;
+      other.refresh_pass = refresh_pass;
+      other.sequence_number = sequence_number;
+      other.beat = beat;
+      other.slot_count = slot_count;
+      return other;
     endfunction
 
     function int refresh_segment();
@@ -258,7 +296,7 @@ package fcu_model_pkg;
     endfunction
 
     // Take the segments for a cell launched at this edge on a ready link
-    function void predict(int launch, bit refresh_on);
+    function void predict(int launch);
       logic [1023:0] bitmap;
       int segment [3];
       bit used [3];
@@ -277,13 +315,13 @@ package fcu_model_pkg;
       // refresh slot
       slots = 3;
       refresh_was_pending = 1'b0;
-      if (refresh_on) begin
-        int refresh;
-        refresh = refresh_segment();
-        refresh_was_pending = pending[refresh];
-        segment[2] = refresh;
+      if (refresh) begin
+        int refresh_choice;
+        refresh_choice = refresh_segment();
+        refresh_was_pending = pending[refresh_choice];
+        segment[2] = refresh_choice;
         used[2] = 1'b1;
-        pending[refresh] = 1'b0;
+        pending[refresh_choice] = 1'b0;
         slots = 2;
         refresh_index++;
         if (refresh_index == SEGMENTS + 1) begin
@@ -323,14 +361,20 @@ package fcu_model_pkg;
       sequence_number++;
     endfunction
 
-    // Keep the summary offsets that give the observed summary
+    // The summary comes from the same bitmap as the slots
     function void observe_summary(int launch, logic [7:0] observed);
-      for (int offset = -SUMMARY_EARLY; offset <= SUMMARY_LATE; offset++) begin
-        if (builder.summary[history_slot(launch + offset)] != observed) summary_offsets[offset + SUMMARY_EARLY] = 1'b0;
-      end
-      if (summary_offsets == 0) begin
+      logic [7:0] expected;
+      expected = builder.summary[history_slot(launch - lead + value_lead)];
+      if (expected !== observed) begin
+        string fits;
+        fits = "";
+        for (int offset = -SUMMARY_EARLY; offset <= SUMMARY_LATE; offset++) begin
+          if (builder.summary[history_slot(launch + offset)] == observed) fits = {fits, $sformatf(" %0d", offset)};
+        end
+        if (fits == "") fits = " none";
         alive = 1'b0;
-        failure = $sformatf("summary %02h matches no bitmap near the cell", observed);
+        failure = $sformatf("summary %02h, expected %02h from the bitmap at the cell boundary (%0d edges before beat 0); bitmaps that fit, in edges from beat 0:%s",
+                            observed, expected, lead - value_lead, fits);
       end
     endfunction
   endclass
@@ -611,9 +655,11 @@ package fcu_model_pkg;
     bit control_active;
     logic [1:0] control_value;
     int control_request;
+    int control_earliest;
     int control_acknowledge;
     bit broadcast_on;
     bit refresh_on;
+    string control_note;
 
     // interval write in flight
     bit age_active;
@@ -632,10 +678,8 @@ package fcu_model_pkg;
     packer packers [$];
     packer alive_packers [$];
     bit builder_used [4];
-    packer reading;
     bit stream_lost;
     int phase_edge;
-    int first_delay;
     int open_cell;
     int open_launch;
     int newest_cell;
@@ -668,18 +712,10 @@ package fcu_model_pkg;
       processed = 0;
       started = 1'b0;
       exit_edge = -1;
-      first_delay = -1;
+      control_note = "";
       reachability = new();
       for (int i = 0; i < 4; i++) builders[i] = new(i);
-      for (int tie = 0; tie < 4; tie++)
-        for (int lead = LEAD_MIN; lead <= LEAD_MAX; lead++)
-          for (int value_lead = 0; value_lead <= 1; value_lead++)
-            for (int moves = 0; moves <= 1; moves++)
-              for (int start = 0; start <= 1; start++) begin
-                packer candidate;
-                candidate = new(builders[tie], lead, value_lead, moves, start ? 0 : SEGMENTS - 1);
-                packers.push_back(candidate);
-              end
+      add_packers();
       refresh_alive();
       for (int l = 0; l < CHIP_LINKS; l++) begin
         transmitters[l].offered = 0;
@@ -759,7 +795,9 @@ package fcu_model_pkg;
       reachability.clear(edge_index);
       reachability.interval = AGE_RESET;
       foreach (builders[i]) builders[i].clear(edge_index);
+      merge_twins();
       foreach (packers[i]) packers[i].clear(edge_index);
+      refresh_alive();
       phase_edge = -1;
       open_cell = -1;
       open_launch = -1;
@@ -791,6 +829,7 @@ package fcu_model_pkg;
         control_active = 1'b1;
         control_value = access.data[1:0];
         control_request = access.request_edge;
+        control_earliest = access.request_edge + EXECUTE_EARLIEST;
         control_acknowledge = -1;
       end else if (access.address == ADDRESS_AGE) begin
         age_active = 1'b1;
@@ -874,7 +913,7 @@ package fcu_model_pkg;
     // waiting is executed after it.
     function void resume(int x);
       exit_edge = x;
-      phase_edge = -1;
+      phase_edge = x + FIRST_LAUNCH;
       reachability.restart(x, registers.age);
       peer_hold_until = x + 400;
       if (threshold_active) begin
@@ -883,7 +922,7 @@ package fcu_model_pkg;
       end
       if (control_active) begin
         if (control_acknowledge >= 0 && control_acknowledge < x) control_active = 1'b0;
-        else control_request = x - 1;
+        else if (control_earliest < x) control_earliest = x;
       end
       if (age_active) begin
         if (age_acknowledge >= 0 && age_acknowledge < x) age_active = 1'b0;
@@ -918,7 +957,7 @@ package fcu_model_pkg;
 
     function void step_registers(int x);
       // control bits
-      if (control_active && control_acknowledge >= 0 && x >= control_acknowledge) begin
+      if (control_active && control_acknowledge >= 0 && x >= control_acknowledge - EXECUTE_LATEST) begin
         registers.control = control_value;
       end
 
@@ -1134,10 +1173,36 @@ package fcu_model_pkg;
     // The stream, as the reference link shows it
     // -------------------------------------------------------------------------
 
+    // The reference reading and, for each point of the packing rules, the readings that change it
+    function void add_packers();
+      packer item;
+      item = new("the interface's packing rules", builders[0], LEAD, 0, 1'b0, SEGMENTS - 1);
+      packers.push_back(item);
+      item = new("tie rule: segment 1 first after reset", builders[1], LEAD, 0, 1'b0, SEGMENTS - 1);
+      packers.push_back(item);
+      item = new("tie rule: segment 0 first after a cycle without a send", builders[2], LEAD, 0, 1'b0, SEGMENTS - 1);
+      packers.push_back(item);
+      item = new("tie rule: segment 1 first after a cycle without a send", builders[3], LEAD, 0, 1'b0, SEGMENTS - 1);
+      packers.push_back(item);
+      for (int lead = OTHER_LEAD_MIN; lead <= OTHER_LEAD_MAX; lead++) begin
+        if (lead == LEAD) continue;
+        item = new($sformatf("lead %0d: a segment sent at edge s goes in the first cell launched at s+%0d or later", lead, lead),
+                   builders[0], lead, 0, 1'b0, SEGMENTS - 1);
+        packers.push_back(item);
+      end
+      item = new("value lead 1: slot values one edge newer than the pending flags", builders[0], LEAD, 1, 1'b0, SEGMENTS - 1);
+      packers.push_back(item);
+      item = new("the refresh slot moves the round-robin pointer", builders[0], LEAD, 0, 1'b1, SEGMENTS - 1);
+      packers.push_back(item);
+      item = new("the search starts at segment 1 after reset", builders[0], LEAD, 0, 1'b0, 0);
+      packers.push_back(item);
+    endfunction
+
     // Keep the readings still alive, and the builders they use
     function void refresh_alive();
       packer kept [$];
       for (int i = 0; i < 4; i++) builder_used[i] = 1'b0;
+      builder_used[0] = 1'b1;
       foreach (packers[i]) begin
         if (packers[i].alive) begin
           kept.push_back(packers[i]);
@@ -1145,56 +1210,95 @@ package fcu_model_pkg;
         end
       end
       alive_packers = kept;
-      if (kept.size() == 0 && reading != null) builder_used[reading.builder.policy] = 1'b1;
     endfunction
 
-    function int alive_count();
-      return alive_packers.size();
-    endfunction
-
-    function packer first_alive();
-      if (reading != null && (reading.alive || alive_packers.size() == 0)) return reading;
+    // After a reset every copy of a reading has the same state again, so keep one of each.
+    function void merge_twins();
+      packer kept [$];
       foreach (packers[i]) begin
-        if (packers[i].alive) begin
-          reading = packers[i];
-          return reading;
+        bit found;
+        found = 1'b0;
+        foreach (kept[k]) begin
+          if (kept[k].name == packers[i].name) begin
+            found = 1'b1;
+            if (!kept[k].alive && packers[i].alive) kept[k] = packers[i];
+          end
         end
+        if (!found) kept.push_back(packers[i]);
       end
+      packers = kept;
+    endfunction
+
+    function bit reference_alive();
+      foreach (alive_packers[i]) if (alive_packers[i].reference) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // The reference packer, or a copy of it that is still alive
+    function packer first_alive();
+      foreach (alive_packers[i]) if (alive_packers[i].reference) return alive_packers[i];
+      foreach (packers[i]) if (packers[i].reference) return packers[i];
       return packers[0];
     endfunction
 
-    function packer default_packer();
-      foreach (packers[i])
-        if (packers[i].builder.policy == 0 && packers[i].lead == 7 && packers[i].value_lead == 0 &&
-            packers[i].pointer_counts_refresh == 0 && packers[i].pointer_reset == SEGMENTS - 1) return packers[i];
-      return packers[0];
+    // Which value of CONTROL the boundary of a cell launched at edge x sees
+    // The boundary is the edge x - BOUNDARY_TO_LAUNCH and sees the value after the edge before it. The write
+    // executes no earlier than control_earliest and no later than EXECUTE_LATEST edges before reg_ack.
+    // 0: the old value, 1: either, 2: the new value.
+    function int control_phase(int x);
+      int value_edge;
+      value_edge = x - BOUNDARY_TO_LAUNCH - 1;
+      if (!control_active) return 0;
+      if (control_acknowledge >= 0 && value_edge >= control_acknowledge - EXECUTE_LATEST) return 2;
+      if (value_edge >= control_earliest) return 1;
+      return 0;
     endfunction
 
-    // Decide whether the top starts a cell at this boundary, and with which slots
-    function void decide_control(int x, bit present, logic [31:0] first);
-      bit new_broadcast;
-      bit new_refresh;
-      new_broadcast = control_value[0];
-      new_refresh = control_value[1];
-      if (control_active && x >= control_request + 1) begin
-        if (broadcast_on != new_broadcast) begin
-          if (present == new_broadcast) broadcast_on = new_broadcast;
-        end
-        if (present && refresh_on != new_refresh) begin
-          bit looks_refreshed;
-          looks_refreshed = first[7] && first[13:10] == first_alive().refresh_segment();
-          if (looks_refreshed == new_refresh) refresh_on = new_refresh;
-        end
-        // Refresh shows only in cells, so it is judged at the first cell after the window.
-        if (control_acknowledge >= 0 && x > control_acknowledge + CONTROL_SETTLE) begin
-          if (present && new_refresh && !(first[7] && first[13:10] == first_alive().refresh_segment()))
-            report(x, $sformatf("CONTROL write %b: cell without its refresh slot after the write", control_value));
-          broadcast_on = new_broadcast;
-          refresh_on = new_refresh;
-          control_active = 1'b0;
-        end
+    // Decide whether the top starts a cell at this boundary
+    function int decide_control(int x, bit present);
+      int phase;
+      phase = control_phase(x);
+      control_note = "";
+      if (phase == 1 && broadcast_on != control_value[0] && present == control_value[0]) broadcast_on = control_value[0];
+      if (phase == 2) begin
+        if (present != control_value[0])
+          report(x, $sformatf("CONTROL write %b acknowledged at edge %0d executed by edge %0d, but the cell boundary at edge %0d still sees broadcast enable %b",
+                              control_value, control_acknowledge, control_acknowledge - EXECUTE_LATEST, x - BOUNDARY_TO_LAUNCH,
+                              !control_value[0]));
+        control_note = $sformatf(" (first cell that must see CONTROL %b, acknowledged at edge %0d)", control_value,
+                                 control_acknowledge);
+        broadcast_on = control_value[0];
+        refresh_on = control_value[1];
+        registers.control = control_value;
+        control_active = 1'b0;
+      end else if (phase == 0 && control_active && broadcast_on != control_value[0] && present == control_value[0]) begin
+        report(x, $sformatf("the cell boundary at edge %0d already sees broadcast enable %b of the CONTROL write requested at edge %0d, which executes at edge %0d at the earliest",
+                            x - BOUNDARY_TO_LAUNCH, control_value[0], control_request, control_earliest));
+        broadcast_on = present;
       end
-      if (!broadcast_on || !refresh_on) peer_hold_until = x + 400;
+      if (!broadcast_on || !refresh_on || control_active) peer_hold_until = x + 400;
+      return phase;
+    endfunction
+
+    // Predict the cell launched at this edge, in both ways while the refresh bit may be changing
+    function void predict_cell(int x, int phase);
+      packer alive_now [$];
+      alive_now = alive_packers;
+      foreach (alive_now[i]) begin
+        packer item;
+        item = alive_now[i];
+        if (phase == 2) begin
+          item.refresh = control_value[1];
+        end else if (phase == 1 && item.refresh != control_value[1]) begin
+          packer other;
+          other = item.twin();
+          other.refresh = control_value[1];
+          other.predict(x);
+          packers.push_back(other);
+        end
+        item.predict(x);
+      end
+      refresh_alive();
     endfunction
 
     function void step_stream(int x, port_record now);
@@ -1206,27 +1310,17 @@ package fcu_model_pkg;
       reference_sop = now.tx_sop[REFERENCE_LINK];
       data = now.tx_data[32*REFERENCE_LINK +: 32];
 
-      // cell boundaries
-      boundary = 1'b0;
-      if (phase_edge < 0) begin
-        if (x == exit_edge + 24 && broadcast_on) report(x, "no flow-status cell within 24 edges after reset");
-        if (reference_valid === 1'b1) begin
-          boundary = 1'b1;
-          phase_edge = x;
-          if (first_delay < 0) first_delay = x - exit_edge;
-          else if (x - exit_edge != first_delay)
-            report(x, $sformatf("first cell after reset launched %0d edges after reset, %0d after the first reset",
-                                x - exit_edge, first_delay));
-        end
-      end else if ((x - phase_edge) % 8 == 0 && open_cell < 0) begin
-        boundary = 1'b1;
-      end
+      // cell boundaries, every eight edges from the first launch after reset
+      boundary = phase_edge >= 0 && x >= phase_edge && (x - phase_edge) % 8 == 0 && open_cell < 0;
       if (boundary) begin
         bit present;
+        int phase;
         present = (reference_valid === 1'b1 && reference_sop === 1'b1);
-        decide_control(x, present, data);
+        phase = decide_control(x, present);
         if (present != broadcast_on) begin
           if (present) report(x, "a cell started while broadcast is off");
+          else if (x == phase_edge) report(x, $sformatf("no beat 0 at edge %0d, %0d edges after reset, where the first cell after reset starts",
+                                                       x, FIRST_LAUNCH));
           else report(x, "no cell started at a cell boundary while broadcast is on");
         end
         if (present) begin
@@ -1235,7 +1329,9 @@ package fcu_model_pkg;
           newest_cell = open_cell;
           newest_launch = x;
           cells_total++;
-          foreach (alive_packers[i]) alive_packers[i].predict(x, refresh_on);
+          predict_cell(x, phase);
+        end else if (phase == 2) begin
+          foreach (alive_packers[i]) alive_packers[i].refresh = control_value[1];
         end
       end
 
@@ -1255,19 +1351,22 @@ package fcu_model_pkg;
         if (j == 0) segments_total += data[23:22];
         if (j == 7) open_cell = -1;
       end else if (!boundary && reference_valid !== 1'b0) begin
-        report(x, $sformatf("reference link: tx_valid %b between cells", reference_valid));
+        if (phase_edge >= 0 && x < phase_edge)
+          report(x, $sformatf("reference link: tx_valid %b before edge %0d, where the first cell after reset starts", reference_valid, phase_edge));
+        else
+          report(x, $sformatf("reference link: tx_valid %b between cells", reference_valid));
       end
     endfunction
 
+    // Judge the beat by the reference reading alone, and name the other readings that would fit
     function void check_stream_beat(int x, int j, logic [31:0] data);
       packer reference;
-      int survivors;
       reference = first_alive();
       if (j < 7) begin
         foreach (alive_packers[i]) begin
           if (alive_packers[i].beat[j] !== data) begin
             alive_packers[i].alive = 1'b0;
-            alive_packers[i].failure = $sformatf("edge %0d beat %0d: %08h, expected %08h", x, j, data, alive_packers[i].beat[j]);
+            alive_packers[i].failure = $sformatf("beat %0d: %08h, expected %08h", j, data, alive_packers[i].beat[j]);
           end
         end
       end else begin
@@ -1280,16 +1379,17 @@ package fcu_model_pkg;
         foreach (alive_packers[i]) alive_packers[i].observe_summary(open_launch, data[7:0]);
       end
       refresh_alive();
-      survivors = alive_count();
-      if (survivors == 0) begin
-        packer usual;
-        usual = default_packer();
+      if (!reference_alive()) begin
+        string others;
+        others = "";
+        foreach (alive_packers[i]) others = {others, (others == "") ? "" : "; ", alive_packers[i].name};
+        if (others == "") others = "none of the readings that change one point";
         stream_lost = 1'b1;
-        report(x, $sformatf("flow-status cell launched at edge %0d, beat %0d: %08h fits no reading of the packing rules", open_launch,
-                            j, data));
-        $display("MISMATCH   last reading alive: %s", reference.name);
-        $display("MISMATCH   its expectation: %s", reference.failure);
-        $display("MISMATCH   usual reading (%s): %s", usual.name, usual.failure);
+        report(x, $sformatf("flow-status cell launched at edge %0d contradicts the interface's packing rules, %s%s", open_launch,
+                            reference.failure, control_note));
+        if (control_active)
+          $display("MISMATCH   a CONTROL write %b requested at edge %0d is in flight", control_value, control_request);
+        $display("MISMATCH   the cell fits instead: %s", others);
       end
     endfunction
 
@@ -1492,7 +1592,8 @@ package fcu_model_pkg;
           expectation = $sformatf("%08h", id);
         end else if (address == ADDRESS_CONTROL || address == ADDRESS_AGE ||
                      (address >= ADDRESS_THRESHOLD && address < ADDRESS_THRESHOLD + 64)) begin
-          for (int y = first; y <= last; y++) begin
+          expectation = "no value, since the access executes outside its window";
+          for (int y = access.request_edge + EXECUTE_EARLIEST - 1; y <= last - EXECUTE_LATEST - 1; y++) begin
             register_file file;
             logic [31:0] candidate;
             file = register_history[history_slot(y)];
@@ -1500,7 +1601,7 @@ package fcu_model_pkg;
             else if (address == ADDRESS_AGE) candidate = {16'h0, file.age};
             else candidate = {22'h0, file.thresholds[10*((address - ADDRESS_THRESHOLD) / 4) +: 10]};
             if (candidate == value) matched = 1'b1;
-            if (y == last) expectation = $sformatf("%08h", candidate);
+            if (y == last - EXECUTE_LATEST - 1) expectation = $sformatf("%08h", candidate);
           end
         end else if (address == ADDRESS_CELLS || address == ADDRESS_SEGMENTS) begin
           longint low;
@@ -1522,19 +1623,22 @@ package fcu_model_pkg;
           expectation = $sformatf("%0d to %0d", low, high);
         end else if (address >= ADDRESS_BITMAP && address < ADDRESS_BITMAP + 128) begin
           int word;
+          int oldest;
+          int newest;
           word = (address - ADDRESS_BITMAP) / 4;
-          foreach (alive_packers[i]) begin
-            for (int y = first - BITMAP_SLACK; y <= last; y++)
-              if (alive_packers[i].builder.view[history_slot(y)][32*word +: 32] == value) matched = 1'b1;
-          end
-          expectation = $sformatf("%08h or an earlier value", first_alive().builder.view[history_slot(last)][32*word +: 32]);
+          oldest = access.request_edge + EXECUTE_EARLIEST - BITMAP_LAG;
+          newest = last - EXECUTE_LATEST - BITMAP_LAG;
+          for (int y = oldest; y <= newest; y++)
+            if (builders[0].view[history_slot(y)][32*word +: 32] == value) matched = 1'b1;
+          expectation = $sformatf("%08h, or the word with the segments sent by any edge from %0d to %0d",
+                                  builders[0].view[history_slot(newest)][32*word +: 32], oldest, newest);
         end else begin
           matched = (value == 0);
           expectation = "0 (unmapped)";
         end
         if (!matched)
-          report(x, $sformatf("register read %04h (requested before edge %0d, acknowledged after edge %0d): %08h, expected %s",
-                              address, first, last, value, expectation));
+          report(x, $sformatf("register read %04h (request sampled at edge %0d, acknowledged after edge %0d): %08h, expected %s",
+                              address, access.request_edge, last, value, expectation));
       end
     endfunction
 
@@ -1560,28 +1664,20 @@ package fcu_model_pkg;
     endfunction
 
     function string packing_reading();
+      string others;
       int count;
-      string names;
-      count = alive_count();
-      if (count == 0) return "none";
-      if (count > 4) return $sformatf("%0d readings alive, first: %s", count, first_alive().name);
-      names = "";
-      foreach (packers[i]) begin
-        int first;
-        int last;
-        if (!packers[i].alive) continue;
-        if (names != "") names = {names, "; "};
-        first = SUMMARY_LATE + 1;
-        last = -SUMMARY_EARLY - 1;
-        for (int offset = -SUMMARY_EARLY; offset <= SUMMARY_LATE; offset++) begin
-          if (packers[i].summary_offsets[offset + SUMMARY_EARLY]) begin
-            if (offset < first) first = offset;
-            last = offset;
-          end
+      others = "";
+      count = 0;
+      foreach (alive_packers[i]) begin
+        if (alive_packers[i].reference) begin
+          count++;
+          continue;
         end
-        names = {names, packers[i].name, $sformatf(", summary from the bitmap %0d to %0d edges from launch", first, last)};
+        others = {others, (others == "") ? "" : "; ", alive_packers[i].name};
       end
-      return $sformatf("%0d readings alive: %s", count, names);
+      if (others == "") others = "none";
+      if (count == 0) return $sformatf("the interface's reading is contradicted; other readings alive: %s", others);
+      return $sformatf("the interface's reading holds; other readings alive: %s", others);
     endfunction
   endclass
 

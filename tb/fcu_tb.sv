@@ -545,10 +545,15 @@ module fcu_tb;
     // a new request starts once reg_ack is low
     @(posedge reg_clk);
     while (register_ack_seen || reg_rst_n !== 1'b1) @(posedge reg_clk);
-    reg_req <= 1'b1;
-    reg_we <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+
+    // Change the request a little after the edge, as a flop would, so that the next edge samples it in any
+    // simulator. The model counts from that sampling edge.
+    #(register_period / 10);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    @(posedge reg_clk);
     access.request_edge = cycle;
     model.access_requested(access);
 
@@ -574,7 +579,8 @@ module fcu_tb;
 
     // finish the handshake
     @(posedge reg_clk);
-    reg_req <= 1'b0;
+    #(register_period / 10);
+    reg_req = 1'b0;
     waited = 0;
     while (register_ack_seen && waited < 40) begin
       @(posedge reg_clk);
@@ -714,8 +720,8 @@ module fcu_tb;
   // Start-up and the end of a run
   // ---------------------------------------------------------------------------
 
-  // Reset, then changes of every kind to settle the points of the packing rules that the specification
-  // leaves open
+  // Reset, then changes of every kind that the packing rules order: both segments of a tile at once, at
+  // every phase of a cell
   task automatic power_up();
     int exit;
     core_reset_left = 15;
