@@ -8,7 +8,8 @@ floorplan, timing budgets across boundaries, the clock and power plans, and
 the hazards of the design), recomputed its budgets, and reported only faults
 that they could show with a failing case. R1 to R10 come from that review.
 R11 to R13 come from a second review of the plan and the requirements,
-made the same way and by reading alone. The fixes are part of the Champagne-FCU specification and the
+made the same way and by reading alone. R14 to R19 come from a reading of
+the signed-off design as it would be handed off, after RTL freeze. The fixes are part of the Champagne-FCU specification and the
 Champagne-FCU interface.
 
 .. Run names, defined once
@@ -154,6 +155,69 @@ Findings
        dropped. A started cell is at most five beats behind, and latency is
        at most 16 + 4 = 20.
      - |stalls|, latency measured after stalls
+   * - R14
+     - The outline was not among the limits, so a change that grew either
+       level's die would still have signed off.
+     - medium
+     - The specification's limits now carry the outline at RTL freeze as a
+       goal: at most 8,200 um2 for the tile (127.44 x 63.72 um) and
+       85,200 um2 for the block (554.256 x 152.28 um).
+     - whole sign-off of each level (``goals``)
+   * - R15
+     - Both shift-mode constraint files held ``scan_en`` at 1 and the
+       functional ones at 0, so the tree from the ``scan_en`` pin to every
+       scan flop's SE pin and clock gate's test enable was timed in no mode.
+       Timed as an input on the tile of commit 166aea5, it missed hold by
+       5.8 ps at SS and 1.2 ps at FF, at 42 SE pins in the shared cell
+       store.
+     - high
+     - In shift mode ``scan_en`` is timed like every other port there (30%
+       of the shift period from the mean clock arrival, no minimum delay),
+       at the top against each domain's own clock. The flow frees
+       ``scan_en`` with that minimum delay after the clock tree, so that
+       hold repair covers its tree. The functional mode keeps it at 0. The
+       tree that repair builds is a chain of about 15 buffers, about 1 ns
+       deep at SS, which still leaves 5.9 ns of setup in shift mode, so no
+       balanced tree was built.
+     - sign-off slack in shift mode at both levels, flat timing script
+       (scan enable table of the tile, the top and flat)
+   * - R16
+     - The tile's timing views were written from the functional constraints
+       with ``scan_en`` held at 0. They carried the arcs of ``scan_in`` and
+       ``scan_out`` but none on ``scan_en``, so the top's shift mode left the
+       tile's part of the scan enable tree untimed.
+     - medium
+     - The views are written with ``scan_en`` free, and carry its setup and
+       hold arcs. The hold of the scan hop from ``u_tile_0`` to ``u_tile_1``
+       at FF reads the same at the top with the views as flat.
+     - top sign-off in shift mode, hop reports of the flat timing script
+   * - R17
+     - The testbench's model kept every packing reading that the cells did
+       not contradict (320 of tie rule, lead, value lead, pointer start and
+       pointer movement), and accepted a control bit up to 24 edges after
+       ``reg_ack`` and a bitmap word 16 edges older than the request. A
+       design with a register stage before the packer, another tie rule, a
+       stale bitmap read or a late control bit passed those checks.
+     - medium
+     - The interface states each of these points once, with the register
+       port's crossing latency. The model checks that single reading, names
+       the contradicted point, and derives its register windows from the
+       two-stage crossings instead of margins.
+     - every run (power-up phase), |registers|, |workload|, faulty RTL
+       copies in the verification record
+   * - R18
+     - CI ran the bench and the mutants but not coverage, though the RTL is
+       frozen.
+     - low
+     - The bench target runs coverage at both levels, and CI runs it.
+     - CI (``make ci``)
+   * - R19
+     - The top's early sign-off read the synthesized netlist, though CI
+       places the top, so its taps and the stitched scan ports went unjudged
+       there.
+     - low
+     - The early run reads the DEF of the placed top.
+     - CI (``make early-top``)
 
 Not taken as faults
 -------------------
