@@ -75,7 +75,7 @@ Packing rules and register windows held to the interface
 --------------------------------------------------------
 
 Runs: ``--only lock,design,bench``, ``--only coverage`` and ``--only mutants``
-(4 jobs) at both levels, on the working tree on top of cce42da. The mutant
+(4 jobs) at both levels, on the bench of commit 54c0f9e. The mutant
 runs before the change used cce42da as committed.
 
 The model used to run 320 packers, one for each combination of four tie
@@ -136,7 +136,7 @@ tile).
      - 28 of 30
      - 20 of 20
      - stream beat count guard, drop counter bit 18
-   * - Top, working tree on top of cce42da (689 s)
+   * - Top, bench of commit 54c0f9e (689 s)
      - 28 of 30
      - 20 of 20
      - the same two
@@ -144,7 +144,7 @@ tile).
      - 30 of 30
      - 19 of 20
      - stream write enable without a stream beat
-   * - Tile, working tree on top of cce42da (270 s)
+   * - Tile, bench of commit 54c0f9e (270 s)
      - 30 of 30
      - 19 of 20
      - the same one
