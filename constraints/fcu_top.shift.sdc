@@ -45,10 +45,10 @@ set_output_delay {*}$register_side -min 0 $register_outputs
 # One pin enables the scan flops of both domains, so it is timed to the reg_clk chain against reg_clk too.
 set_input_delay {*}$register_side -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$register_side -min 0 -add_delay [get_ports scan_en]
-# Cut its launch against core_clk into reg_clk registers, which the clocks' being unrelated makes no path
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-# Cut its launch against reg_clk into core_clk registers, for the same reason
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# Bound its launch against core_clk into reg_clk registers by the shift period, which both clocks share here
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+# Bound its launch against reg_clk into core_clk registers by the shift period as well
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Bound the asynchronous core reset from its pin to the first synchronizer stage
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
