@@ -63,6 +63,20 @@ from = ["reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous register port reset pin, synchronized in reg_clk by two stages"
 
+# Resets in shift mode, which times scan_en and is therefore searched for crossings too
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["shift"]
+stages = 3
+reason = "asynchronous core reset pin, synchronized in core_clk by three stages, which shift leaves in place"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n"]
+modes = ["shift"]
+reason = "asynchronous register port reset pin, synchronized in reg_clk by two stages, which shift leaves in place"
+
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
