@@ -55,7 +55,7 @@ def read_report(path):
 
 
 def trace(module, blocks):
-    """Length, inversion and end flops of each chain from scan_in[k] to scan_out[k]"""
+    """Length, inversion, end flops and elements of each chain from scan_in[k] to scan_out[k]"""
     scan_in = module.bits("scan_in")[::-1]
     scan_out = module.bits("scan_out")[::-1]
     if len(scan_in) != len(scan_out) or len(scan_in) < 2:
@@ -93,9 +93,11 @@ def trace(module, blocks):
 
     on_chain = {}
     chains = []
+    orders = []
     for chain, (port_in, port_out) in enumerate(zip(scan_in, scan_out)):
         net = port_in
         length = 0
+        order = []
         inverted = False
         first = last = None
         while True:
@@ -117,6 +119,7 @@ def trace(module, blocks):
                 block_length, block_inverts = blocks[module.instances[name][0]][index]
                 length += block_length
                 inverted ^= bool(block_inverts)
+                order.append(f"{name} chain {index} ({block_length} flops)")
                 net = module.instances[name][1]["scan_out"][::-1][index]
                 first = first or f"{name}/{index}"
                 last = f"{name}/{index}"
@@ -127,11 +130,13 @@ def trace(module, blocks):
                 break
             on_chain[element] = chain
             length += 1
+            order.append(element)
             inverted = not inverted
             first = first or element
             last = element
             net = module.instances[element][1]["QN"][0]
         chains.append((length, inverted, first, last))
+        orders.append(order)
 
     flops = {name for name, (cell, _) in module.instances.items() if SCAN_FLOP.match(cell)}
     missing = sorted(flops - set(on_chain))
@@ -140,7 +145,7 @@ def trace(module, blocks):
     plain = sorted(name for name, (cell, _) in module.instances.items() if PLAIN_FLOP.match(cell))
     if plain:
         fail(f"{len(plain)} flops have no scan, such as {plain[0]}")
-    return chains
+    return chains, orders
 
 
 def main():
@@ -151,7 +156,8 @@ def main():
                         help="chain table of a block that the netlist instantiates")
     parser.add_argument("--report", help="the stitching step's chain report, to compare with")
     parser.add_argument("--table", required=True, help="chain table to write")
-    parser.add_argument("--header", required=True, help="testbench include to write")
+    parser.add_argument("--header", help="testbench include to write")
+    parser.add_argument("--order", help="list of each chain's elements from scan_in to scan_out to write")
     args = parser.parse_args()
 
     print(f"scan_chains: {args.netlist}")
@@ -166,7 +172,7 @@ def main():
         raise SystemExit(f"scan_chains: {error}")
     if args.top not in modules:
         raise SystemExit(f"scan_chains: {args.netlist} has no module {args.top}")
-    chains = trace(modules[args.top], blocks)
+    chains, orders = trace(modules[args.top], blocks)
 
     # Compare with the stitching report
     if args.report:
@@ -194,11 +200,21 @@ def main():
             table.write(f"{chain} {length} {int(inverted)} {last}\n")
     lengths = ", ".join(str(length) for length, _, _, _ in chains)
     inversions = ", ".join(str(int(inverted)) for _, inverted, _, _ in chains)
-    with open(args.header, "w") as header:
-        header.write(f"// Scan chains of {args.top}, written by scripts/scan_chains.py from {args.netlist}\n")
-        header.write(f"localparam int CHAIN_COUNT = {len(chains)};\n")
-        header.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{lengths}}};\n")
-        header.write(f"localparam bit CHAIN_INVERTS [CHAIN_COUNT] = '{{{inversions}}};\n")
+    if args.header:
+        with open(args.header, "w") as header:
+            header.write(f"// Scan chains of {args.top}, written by scripts/scan_chains.py from {args.netlist}\n")
+            header.write(f"localparam int CHAIN_COUNT = {len(chains)};\n")
+            header.write(f"localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{{{lengths}}};\n")
+            header.write(f"localparam bit CHAIN_INVERTS [CHAIN_COUNT] = '{{{inversions}}};\n")
+
+    # Write each chain's elements in shift order, a block's chain as one line
+    if args.order:
+        with open(args.order, "w") as order_file:
+            order_file.write(f"# Scan chains of {args.top} from {args.netlist}, in order from scan_in to scan_out\n")
+            for chain, ((length, inverted, _, _), order) in enumerate(zip(chains, orders)):
+                order_file.write(f"chain {chain} length {length} {'inverting' if inverted else 'true'}\n")
+                for position, element in enumerate(order, 1):
+                    order_file.write(f"  {position} {element}\n")
     print(f"scan_chains: PASS, {len(chains)} chains, {sum(c[0] for c in chains)} flops")
     return 0
 
