@@ -2,121 +2,359 @@ Champagne-FCU integration notes
 ===============================
 
 Champagne-FCU is handed over as one hard block, ``fcu_top``, with its eight
-``fcu_tile`` instances already placed and routed inside it. You place it as a
-macro in the chip floorplan between the link-layer and queue-manager slices
-that it serves. Its ports and behaviour are given in the Champagne-FCU
-interface, and its construction in the Champagne-FCU specification.
+``fcu_tile`` instances placed and routed inside it. You place it as a macro in
+the chip floorplan between the link-layer and queue-manager slices that it
+serves. Its ports and behaviour are given in the Champagne-FCU interface, and
+its construction in the Champagne-FCU specification. The figures below are
+those of the layouts of commit 166aea5, as ``make views`` reads them.
 
 Placement
 ---------
 
-The outline and pin positions are those of the LEF view. Link, depth and
-lookup pins lie on the north edge for tiles 0 to 3 and on the south edge for
-tiles 4 to 7, in block link order from west to east, each pin facing the tile
-pin that it serves. ``core_clk`` is at the middle of the north edge. The
-register port, ``reg_clk``, the resets and the scan ports are on the west
-edge, at the height of the spine. The block uses all routing layers (M1 to
-M7 for signals, M8 and M9 for power), so chip routing goes around it.
+The block is 554.256 x 152.28 um. Tiles 0 to 3 form the north row and tiles
+4 to 7 the mirrored south row, so every link pin lies on the block edge
+nearest its tile.
 
-The size parameter ``NUM_GROUPS`` is fixed inside the block. Software can
-read it from the ``ID`` register.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layers
+     - Position
+   * - Links 0 to 63 and lookup ports 0 to 15
+     - north
+     - M3, M5
+     - block link order, west to east
+   * - Links 64 to 127 and lookup ports 16 to 31
+     - south
+     - M3, M5
+     - block link order, west to east
+   * - ``core_clk``
+     - north
+     - M7
+     - x = 276.9 um, between tiles 1 and 2
+   * - Register port, ``reg_clk``, resets, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - M4, M6
+     - y = 67.5 to 84.8 um, at the spine
+   * - ``VDD``, ``VSS``
+     - top
+     - M8, M9
+     - the straps over the whole block
+
+Each link ``L`` has one group of 109 pins. From west to east it holds
+``rx_valid[L]``, ``rx_sop[L]``, ``rx_data[32L+31:32L]``, ``tx_valid[L]``,
+``tx_sop[L]``, ``tx_data[32L+31:32L]``, ``tx_ready[L]`` and
+``qd_depth[40L+39:40L]``, every bus with its low bit first. The lookup pins of
+tile ``t`` (ports ``4t`` to ``4t+3``) lie between the groups of links
+``16t+7`` and ``16t+8``. Each pin faces the tile pin that it serves, with the
+block's port buffer between them.
+
+The LEF view blocks M1 to M7 over the whole outline, so chip signals must not
+cross the block. M8 and M9 carry only the block's power grid, and both appear
+in the LEF as the shapes of the ``VDD`` and ``VSS`` pins.
 
 Clocks and resets
 -----------------
 
-==============  ============================================================
-Port            What to supply
-==============  ============================================================
-``core_clk``    1.0 GHz in functional mode, 100 MHz in scan shift.
-``reg_clk``     250 MHz, asynchronous to ``core_clk``. 100 MHz in scan
-                shift.
-``rst_n``       Active low, asserted for at least 16 ``core_clk`` cycles.
-                It may change at any time, since it is synchronized inside.
-``reg_rst_n``   Active low, asserted for at least 4 ``reg_clk`` cycles
-                (16 ns). It is synchronized inside.
-``scan_en``     0 in functional mode, 1 in scan shift.
-==============  ============================================================
+.. list-table::
+   :header-rows: 1
 
-Both clocks must run while either reset is asserted. The resets may be
-asserted alone or together. The first cycle in which the block accepts
-transfers after a reset, and the fate of a register access that a reset
-interrupts, are given in the interface, section Reset behaviour.
+   * - Port
+     - What to supply
+   * - ``core_clk``
+     - 1.0 GHz in functional mode, 100 MHz in scan shift.
+   * - ``reg_clk``
+     - 250 MHz, asynchronous to ``core_clk``. 100 MHz in scan shift.
+   * - ``rst_n``
+     - Active low, asserted for at least 16 ``core_clk`` cycles. It may change at any time. Three synchronizer stages and two distribution stages follow it, so the block leaves reset five edges after it samples ``rst_n`` high.
+   * - ``reg_rst_n``
+     - Active low, asserted for at least 4 ``reg_clk`` cycles (16 ns). It is synchronized in two ``reg_clk`` stages.
+   * - ``scan_en``
+     - 0 in functional mode, 1 in scan shift.
 
-The insertion delay from the ``core_clk`` pin to any flop is held within the
-limit in the specification, section Clocking. The Liberty views carry the
-latency of the routed block, which you can use to balance the neighbouring
-slices on the same clock spine.
+Both clocks must run while either reset is asserted. The first transfer after
+a reset, and the fate of an access that a reset interrupts, are given in the
+interface, section Reset behaviour.
+
+The clock insertion of ``core_clk`` in ps, as the constraints step of
+``make views`` measured it with extracted parasitics, midway between early and
+late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - SS
+     - TT
+     - FF
+   * - Tile: clock pin to its registers, mean
+     - 161.0
+     - 118.9
+     - 95.4
+   * - Tile: clock pin to its registers, range
+     - 142.6 to 169.0
+     - 107.2 to 124.2
+     - 86.5 to 100.9
+   * - Block: clock pin to the tile clock pins
+     - 182.8 to 189.6
+     - 144.9 to 150.8
+     - 123.5 to 128.9
+   * - Block: clock pin to the top's registers, mean
+     - 364.4
+     - 279.5
+     - 231.6
+   * - Block: clock pin to any register, largest
+     - 391.7
+     - 297.9
+     - 249.9
+   * - Block skew, tiles' own latency included
+     - 75.4
+     - 52.0
+     - 44.8
+   * - Block view, ``min_clock_tree_path``
+     - 304.5
+     - 237.6
+     - 198.6
+   * - Block view, ``max_clock_tree_path``
+     - 390.2
+     - 297.2
+     - 250.3
+
+The two view rows are the rising values of the block's Liberty at zero input
+slew. The Liberty views carry this insertion in their arcs. When you balance
+the spine, aim the neighbouring slices at the reference register of the port
+budgets (below), which ``core_clk`` reaches at 364.3 ps (SS), 279.6 ps (TT)
+and 231.9 ps (FF).
 
 Port timing
 -----------
 
 The budgets of the link, depth and lookup ports are external delays at the
-block pins, counted from the mean clock arrival at the port registers. They
-are listed in the specification, section Port budgets (block column), and
-already allow for the port buffer that the block places behind each pin.
-Inputs go to registers and outputs come from registers, except ``tx_ready``,
-which is used in the cycle in which it arrives. Its budget is the same as that
-of the other link inputs.
+block pins, listed in the specification, section Port budgets (block column).
+They count from the clock arrival at one reference register of the top, the
+one nearest the mean arrival at every corner. They already allow for the port
+buffer behind each pin. Inputs go to registers and outputs come from
+registers, except ``tx_ready``, which is used in the cycle in which it
+arrives. The register port has 2.0 ns on each side, counted in the same way
+in ``reg_clk``. In scan shift every port is held to 30% of the 10 ns period.
+The budgets assume an input driven by a ``BUFx4_ASAP7_75t_L`` cell and an
+output load of 4 fF.
 
-The register port has a budget of 2.0 ns on each side, counted in the same
-way in ``reg_clk``. In scan shift every port is held to 30% of the 10 ns
-period. The budgets assume an input driven by a ``BUFx4_ASAP7_75t_L`` cell
-and an output load of 4 fF.
+The SDC views hold these budgets with the reference register named, and state
+in their header its arrival at each corner. A timer that reads the block as a
+timing model adds that arrival to each port delay.
 
 Register port
 -------------
 
-The register port is a four-phase handshake in the ``reg_clk`` domain.
-You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable,
-and hold them until ``reg_ack`` rises. Read data is valid on ``reg_rdata``
-while ``reg_ack`` is high. You then drop ``reg_req``, and a new access may
-start once ``reg_ack`` has fallen. Each edge of ``reg_ack`` follows the
-matching edge of ``reg_req`` within 10 ``reg_clk`` cycles. Only one access is
-in progress at a time. The register map is given in the interface, section
+The register port is a four-phase handshake in the ``reg_clk`` domain, on the
+west edge. You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable, and hold them until ``reg_ack`` rises. Read data is
+valid on ``reg_rdata`` while ``reg_ack`` is high. You then drop ``reg_req``,
+and a new access may start once ``reg_ack`` has fallen. Each edge of
+``reg_ack`` follows the matching edge of ``reg_req`` within 10 ``reg_clk``
+cycles. The request crosses into ``core_clk`` and the completion back, each
+through two synchronizer stages, and ``reg_clk`` reaches the port's reference
+register at 53.4 ps (SS), 39.2 ps (TT) and 31.2 ps (FF). Only one access is in
+progress at a time. The register map is given in the interface, section
 Registers.
 
 Scan
 ----
 
 The block has 17 scan chains on ``scan_in[16:0]`` and ``scan_out[16:0]``.
-Chains 0 to 15 run in ``core_clk`` and pass through all eight tiles, and
-chain 16 holds the ``reg_clk`` registers. During shift ``scan_en`` is high,
-which also holds the clock gates open, and both clocks run at 100 MHz. The
-chain lengths are estimated in the specification, section Test, and the
-netlist view gives the exact order.
+Chain ``k`` of 0 to 15 runs in ``core_clk`` through chain ``k`` of tiles 0 to
+7 in order and then back to the west edge through its segment of the top.
+Chain 16 holds the ``reg_clk`` registers. During shift ``scan_en`` is high,
+which also holds the clock gates open, and both clocks run at 100 MHz. Each
+scan flop has only an inverted output, so a chain of odd length returns its
+data inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Elements from ``scan_in`` to ``scan_out``
+     - Flops
+     - Output
+   * - 0 to 6
+     - 320 in each tile, then 228 in the top
+     - 2,788
+     - true
+   * - 7 to 15
+     - 319 in each tile, then 227 in the top
+     - 2,779
+     - inverted
+   * - 16
+     - 74 ``reg_clk`` registers
+     - 74
+     - true
+
+The tile's own chains 0 to 6 hold 320 flops and chains 7 to 15 hold 319, 5,111
+in all, and the block holds 44,601. Loading the longest chain takes 2,788
+cycles, 27.9 us at 100 MHz. The scan views list every chain element in shift
+order.
 
 Power
 -----
 
-The block is supplied only through the bumps above it, which lie on a 50 um
-array over the whole block and alternate between VDD and VSS. Their positions
-are given in the specification, section Floorplan. The grid of the block
-joins them on M9 and M8, and there are no other supply pins. The static IR
-figures of the block assume the nominal supply at each bump, so the drop in
-the package and the chip supply comes on top of them.
+The block is supplied only through the bumps above it. They lie on a 50 um
+array with centres at (25 + 50i, 25 + 50j) um from the lower-left corner,
+i = 0 to 10 and j = 0 to 2. A bump is VDD where i + j is even and VSS where it
+is odd, which makes 17 VDD and 16 VSS bumps. M8 and M9 carry pairs of 2 um VDD
+and VSS straps at a pitch of 6.25 um, so that three straps of each rail lie
+under every 16 um bump pad. Each bump feeds its rail at 12 points, 4 um apart
+along each of those three M9 straps. ``signoff/fcu_top.bumps.toml`` lists the
+points, and the block has no other supply connection.
+
+The static IR figures hold every feed point at the nominal supply (0.7 V at
+TT), so the drop in the bumps, the package and the chip supply comes on top of
+them. The levels' own figures are taken at the workload's power, 152.5 mW for
+the block at TT. The block figure adds the top's drop at a tile's supply pins
+and the tile's own drop, and scales the sum to 1.25 times that power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Inside the tile, alone
+     - 0.225%
+     - 0.131%
+     - 0.6%
+     - tile sign-off, 166aea5
+   * - Top grid
+     - 1.30% (9.1 mV)
+     - 1.16% (8.2 mV)
+     - 1.8%
+     - top sign-off of 708d7a5 on the layouts of 166aea5
+   * - Block at each tile instance, at 1.25 times the power
+     - 1.63% to 1.91%
+     - 0.90% to 1.58%
+     - 3.0%
+     - own checks, 166aea5
+
+The IR maps of each rail are in ``runs/pictures/``. ``ir_top_vdd.png`` and
+``ir_top_vss.png`` show the first grid of the top (whole sign-off of commit
+89fe3e5), and ``ir_top_vdd_grid.png`` and ``ir_top_vss_grid.png`` the committed
+grid (the sign-off of 708d7a5 on the layouts of 166aea5), red at 1.8%.
+``ir_tile_vdd.png`` and ``ir_tile_vss.png`` show the tile (its sign-off of
+166aea5), red at 0.6%. The tile's grid has not changed since it was first
+built, so its maps stand for both states.
 
 Hand-off views
 --------------
 
-The views are built from the repository by ``make views``, which writes them
-under ``build/views/``, one folder per level. None of them is kept in the
-repository.
+``make views`` builds the views from the repository and writes them under
+``build/views/``, one folder per level. It depends on the final databases of
+both levels and reruns a step only when the content of its inputs changes.
+None of the views is kept in the repository. On the layouts of 166aea5 it
+took 19.5 minutes from an empty ``build/views/``, 18.5 of them for the
+activity, and 3 seconds when nothing had changed.
 
-=============  =============================================================
-View           Contents
-=============  =============================================================
-GDS            Layout of the block, with the tiles merged in
-LEF            Abstract of the block (and of the tile), with pins, outline
-               and blockages
-Liberty        Timing models of the block and of the tile, for the slow
-               corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V,
-               0 C)
-Netlist        Routed Verilog netlist of the top and of the tile, with scan
-               chains stitched
-SPEF           Extracted parasitics of the top and of the tile, for each
-               corner
-SDC            Constraints of the block for the functional and the scan
-               shift modes
-Activity       Switching activity of the power-virus workload run, for power
-               analysis
-=============  =============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+     - Read back by
+   * - ``fcu_tile/fcu_tile.gds``
+     - Tile layout
+     - ``final-tile``
+     - the block's final stage, which merges it, and sign-off
+   * - ``fcu_tile/fcu_tile.lef``
+     - Tile abstract: outline, pins, M1 to M6 blocked, supply pins on the M6 straps
+     - ``abstract-tile``
+     - the block's flow and sign-off
+   * - ``fcu_tile/fcu_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Tile timing model of each corner
+     - ``abstract-tile``, one corner a session
+     - the block's flow, its views and sign-off
+   * - ``fcu_tile/fcu_tile.v``
+     - Routed netlist with scan, no tap or fill cells
+     - ``final-tile``
+     - the project's checks and the activity step
+   * - ``fcu_tile/fcu_tile.physical.v``
+     - Routed netlist with tap and fill cells and supply connections
+     - ``make views``
+     - nothing
+   * - ``fcu_tile/fcu_tile.spef``
+     - Extracted parasitics
+     - ``final-tile``
+     - the tile's constraints step and the flat timing check
+   * - ``fcu_tile/fcu_tile.func.sdc``, ``.shift.sdc``
+     - Constraints of each mode
+     - ``make views``
+     - nothing
+   * - ``fcu_tile/fcu_tile.scan.txt``
+     - Each chain's length, sense and elements
+     - ``make views``
+     - nothing
+   * - ``fcu_top/fcu_top.gds``
+     - Block layout with the tiles merged in
+     - ``final-top``
+     - sign-off
+   * - ``fcu_top/fcu_top.lef``
+     - Block abstract: outline, pins, M1 to M7 blocked, supply pins on the M8 and M9 grid
+     - ``make views``
+     - nothing
+   * - ``fcu_top/fcu_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Block timing model of each corner, built on the tile's model
+     - ``make views``, one corner a session
+     - nothing
+   * - ``fcu_top/fcu_top.v``
+     - Routed netlist with scan, no tap or fill cells
+     - ``final-top``
+     - the project's checks and the activity step
+   * - ``fcu_top/fcu_top.physical.v``
+     - Routed netlist with tap and fill cells and supply connections
+     - ``make views``
+     - nothing
+   * - ``fcu_top/fcu_top.spef``
+     - Extracted parasitics of the top
+     - ``final-top``
+     - the block's views and the flat timing check
+   * - ``fcu_top/fcu_top.func.sdc``, ``.shift.sdc``
+     - Constraints of each mode
+     - ``make views``
+     - nothing
+   * - ``fcu_top/fcu_top.scan.txt``
+     - Each chain's length, sense and elements, a tile's chain as one element
+     - ``make views``
+     - nothing
+   * - ``fcu_top/fcu_top.workload.saif``
+     - Activity of the power-virus workload
+     - ``make views``
+     - nothing
+
+Both timing models are written from the routed database with its extracted
+parasitics, one corner a session, from the functional constraints without
+their input drivers and with ``scan_en`` left free. They carry the arcs of
+both modes, including those of ``scan_en``, ``scan_in`` and ``scan_out``. The
+block's model reads the tile's model for each tile. It leaves out the
+exceptions that name an end point inside the block (the register port's
+crossings), which affect no arc at a pin.
+
+ASAP7 gives one set of extraction rules, so each level has one SPEF, and it
+serves all three corners.
+
+The SDC views are written by the timer from the final database after it has
+read the mode's constraints at all three corners, so they hold plain numbers
+and need none of the project's helper scripts. Their drivers name the cell
+without a library, so that they read at any corner.
+
+The activity covers the whole power-virus run (``+test=workload`` at a 1 ns
+``core_clk``, testbench of commit 54c0f9e), from 0 to 21,658 ns, the same run
+and window on which the sign-off's power and IR figures rest. The block's nets
+lie under ``fcu_activity_replay/dut``, tiles included, and the level above
+holds the replay's own signals. Verilator stops with an internal error when it
+traces the testbench, so ``make views`` runs the workload once on the RTL in
+Verilator, records the block's inputs and outputs, and replays that record on
+the final netlists of both levels with the trace on. The replay compared the
+outputs in 21,610 core cycles with no difference.
