@@ -263,3 +263,36 @@ of each run that decided something.
      - 0
      - IR VDD 1.30%, VSS 1.16%
      - fcu_top_signoff.txt
+   * - tile sign-off with record, scan enable timed
+     - 39ce279
+     - tile
+     - whole sign-off, SIGNOFF PASS, 27 checks, outline goal judged
+     - +113.1 ps
+     - 0
+     - +7.1 ps
+     - 0
+     - 0
+     - 4,612 um2 of cells, die 8,120.48 um2
+     - closure.rst
+   * - top sign-off with record, scan enable timed
+     - c3a47d2
+     - top
+     - whole sign-off, SIGNOFF PASS, 29 checks, outline goal judged
+     - +92.9 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 4,467 um2 of cells, die 84,402.1 um2
+     - closure.rst
+   * - own checks on the closure layouts
+     - c3a47d2
+     - both
+     - scan, reset, flat timing with scan enable table and hops, clocks, Vt, per-instance IR, floorplan, bad cases
+     - +100.6 ps flat
+     - 0
+     - +3.2 ps flat
+     - n/a
+     - n/a
+     - all pass; scan enable hold +18.8 ps flat at FF
+     - closure.rst
