@@ -296,3 +296,25 @@ of each run that decided something.
      - n/a
      - all pass; scan enable hold +18.8 ps flat at FF
      - closure.rst
+   * - CI from a clean clone
+     - 5c5c37e
+     - both
+     - make ci with coverage, passed in 19 min 46 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release 1.0: make signoff, make views, both ``--release`` runs
+     - 64347e2
+     - both
+     - whole sign-off of both levels and ``--release`` of both, SIGNOFF PASS; own checks pass; 23 views
+     - +113.1 ps tile, +92.9 ps top
+     - 0
+     - +7.1 ps tile, +4.9 ps top
+     - 0
+     - 0
+     - die 8,120.48 and 84,402.1 um2
+     - release_1_0.rst
