@@ -6,7 +6,8 @@ Champagne-FCU is handed over as one hard block, ``fcu_top``, with its eight
 the chip floorplan between the link-layer and queue-manager slices that it
 serves. Its ports and behaviour are given in the Champagne-FCU interface, and
 its construction in the Champagne-FCU specification. The figures below are
-those of the layouts of commit 166aea5, as ``make views`` reads them.
+those of release 1.0, the layouts and views that the release run built from a
+clean clone of commit 64347e2, as ``make views`` reads them.
 
 Placement
 ---------
@@ -90,43 +91,43 @@ late arrival:
      - TT
      - FF
    * - Tile: clock pin to its registers, mean
-     - 161.0
-     - 118.9
-     - 95.4
+     - 160.6
+     - 118.4
+     - 95.0
    * - Tile: clock pin to its registers, range
-     - 142.6 to 169.0
-     - 107.2 to 124.2
-     - 86.5 to 100.9
+     - 142.7 to 168.7
+     - 107.0 to 123.6
+     - 87.0 to 100.2
    * - Block: clock pin to the tile clock pins
-     - 182.8 to 189.6
-     - 144.9 to 150.8
-     - 123.5 to 128.9
+     - 185.2 to 190.2
+     - 147.1 to 151.6
+     - 125.5 to 129.8
    * - Block: clock pin to the top's registers, mean
-     - 364.4
-     - 279.5
-     - 231.6
+     - 366.6
+     - 282.4
+     - 234.9
    * - Block: clock pin to any register, largest
-     - 391.7
-     - 297.9
-     - 249.9
+     - 410.9
+     - 319.4
+     - 267.4
    * - Block skew, tiles' own latency included
-     - 75.4
-     - 52.0
-     - 44.8
+     - 92.0
+     - 71.4
+     - 59.4
    * - Block view, ``min_clock_tree_path``
-     - 304.5
-     - 237.6
-     - 198.6
+     - 307.1
+     - 239.7
+     - 201.5
    * - Block view, ``max_clock_tree_path``
-     - 390.2
-     - 297.2
-     - 250.3
+     - 409.1
+     - 318.8
+     - 267.2
 
 The two view rows are the rising values of the block's Liberty at zero input
 slew. The Liberty views carry this insertion in their arcs. When you balance
 the spine, aim the neighbouring slices at the reference register of the port
-budgets (below), which ``core_clk`` reaches at 364.3 ps (SS), 279.6 ps (TT)
-and 231.9 ps (FF).
+budgets (below), which ``core_clk`` reaches at 366.5 ps (SS), 281.9 ps (TT)
+and 234.4 ps (FF).
 
 Port timing
 -----------
@@ -157,7 +158,7 @@ and a new access may start once ``reg_ack`` has fallen. Each edge of
 ``reg_ack`` follows the matching edge of ``reg_req`` within 10 ``reg_clk``
 cycles. The request crosses into ``core_clk`` and the completion back, each
 through two synchronizer stages, and ``reg_clk`` reaches the port's reference
-register at 53.4 ps (SS), 39.2 ps (TT) and 31.2 ps (FF). Only one access is in
+register at 52.9 ps (SS), 38.9 ps (TT) and 31.0 ps (FF). Only one access is in
 progress at a time. The register map is given in the interface, section
 Registers.
 
@@ -211,7 +212,7 @@ points, and the block has no other supply connection.
 
 The static IR figures hold every feed point at the nominal supply (0.7 V at
 TT), so the drop in the bumps, the package and the chip supply comes on top of
-them. The levels' own figures are taken at the workload's power, 152.5 mW for
+them. The levels' own figures are taken at the workload's power, 152.3 mW for
 the block at TT. The block figure adds the top's drop at a tile's supply pins
 and the tile's own drop, and scales the sum to 1.25 times that power.
 
@@ -224,28 +225,29 @@ and the tile's own drop, and scales the sum to 1.25 times that power.
      - Limit
      - Run
    * - Inside the tile, alone
-     - 0.225%
-     - 0.131%
+     - 0.220% (1.54 mV)
+     - 0.128% (0.90 mV)
      - 0.6%
-     - tile sign-off, 166aea5
+     - tile ``--release`` run, release 1.0
    * - Top grid
-     - 1.30% (9.1 mV)
-     - 1.16% (8.2 mV)
+     - 1.30% (9.08 mV)
+     - 1.22% (8.54 mV)
      - 1.8%
-     - top sign-off of 708d7a5 on the layouts of 166aea5
+     - top ``--release`` run, release 1.0
    * - Block at each tile instance, at 1.25 times the power
-     - 1.63% to 1.91%
-     - 0.90% to 1.58%
+     - 1.61% to 1.90%
+     - 0.90% to 1.57%
      - 3.0%
-     - own checks, 166aea5
+     - own checks (``make checks``), release 1.0
 
-The IR maps of each rail are in ``runs/pictures/``. ``ir_top_vdd.png`` and
+The IR maps of each rail are in ``runs/pictures/``, drawn from the sign-off's
+voltage tables by ``scripts/ir_map.py``. ``ir_top_vdd.png`` and
 ``ir_top_vss.png`` show the first grid of the top (whole sign-off of commit
-89fe3e5), and ``ir_top_vdd_grid.png`` and ``ir_top_vss_grid.png`` the committed
-grid (the sign-off of 708d7a5 on the layouts of 166aea5), red at 1.8%.
-``ir_tile_vdd.png`` and ``ir_tile_vss.png`` show the tile (its sign-off of
-166aea5), red at 0.6%. The tile's grid has not changed since it was first
-built, so its maps stand for both states.
+89fe3e5), before the grid work; ``ir_top_vdd_grid.png`` and
+``ir_top_vss_grid.png`` show the final grid, and ``ir_tile_vdd.png`` and
+``ir_tile_vss.png`` the tile, both from the ``--release`` runs of release 1.0,
+red at 1.8% for the top and at 0.6% for the tile. The tile's grid has not
+changed since it was first built, so its maps stand for both states.
 
 Hand-off views
 --------------
@@ -253,9 +255,9 @@ Hand-off views
 ``make views`` builds the views from the repository and writes them under
 ``build/views/``, one folder per level. It depends on the final databases of
 both levels and reruns a step only when the content of its inputs changes.
-None of the views is kept in the repository. On the layouts of 166aea5 it
-took 19.5 minutes from an empty ``build/views/``, 18.5 of them for the
-activity, and 3 seconds when nothing had changed.
+None of the views is kept in the repository. In the release run it took
+19 minutes 13 seconds from an empty ``build/views/``, 18 minutes 10 seconds of
+them for the activity (11 minutes to compile the replay), on 4 threads.
 
 .. list-table::
    :header-rows: 1
