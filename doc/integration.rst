@@ -348,7 +348,7 @@ serves all three corners.
 
 The SDC views are written by the timer from the final database after it has
 read the mode's constraints at all three corners, so they hold plain numbers
-and need none of the project's helper scripts. Their drivers name the cell
+and need none of the project's Tcl procedures. Their drivers name the cell
 without a library, so that they read at any corner.
 
 The activity covers the whole power-virus run (``+test=workload`` at a 1 ns
