@@ -2,10 +2,13 @@ Champagne-FCU interface
 =======================
 
 This is what a user of Champagne-FCU sees at its ports and registers. It is
-written so that the block can be verified from it alone. The block (``fcu_top``)
-holds eight tiles (``fcu_tile``, instances ``u_tile_0`` to ``u_tile_7``); tile
-``t`` serves block links ``16t`` to ``16t+15``. The design size parameter is
-``NUM_GROUPS`` in the package ``fcu_pkg`` (the number of destination groups).
+written so that the block can be verified from it alone. It describes release
+1.1, which adds link fault exclusion to release 1.0 and adds no port or
+register. Where release 1.0 behaved differently, the text says so. The block
+(``fcu_top``) holds eight tiles (``fcu_tile``, instances ``u_tile_0`` to
+``u_tile_7``); tile ``t`` serves block links ``16t`` to ``16t+15``. The design
+size parameter is ``NUM_GROUPS`` in the package ``fcu_pkg`` (the number of
+destination groups).
 
 All times are in cycles of ``core_clk`` (1.0 ns) unless a ``reg_clk`` cycle is
 named. An edge means a rising edge of the clock concerned. A value "sampled at
@@ -70,17 +73,18 @@ the library have no asynchronous reset. Both clocks must run during a reset.
      - 16 ``core_clk`` cycles
      - Every ``core_clk`` register: depth and level registers, tile status
        and last-sent copies, receive framing and peer summaries, the mask
-       table (every entry unreachable, age 0), lookup pipeline, cell store
-       and read positions, bitmap, pending flags, packer, beat counter,
-       thresholds (to their reset values), control, age interval, counters,
-       the core side of the register handshake.
+       table (every entry unreachable, age 0), link fault flags, lookup
+       pipeline, cell store and read positions, bitmap, pending flags,
+       packer, beat counter, thresholds (to their reset values), control,
+       age interval, counters, the core side of the register handshake.
      - The read data holding register of the register port, which is written
        before it is read.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (16 ns)
      - The ``reg_clk`` side of the register handshake: the sampled request,
        ``reg_ack`` and ``reg_rdata``.
-     - All ``core_clk`` state, the register contents included.
+     - All ``core_clk`` state, the register contents and the link fault
+       flags included.
 
 The 16 cycles of ``rst_n`` cover the three synchronizer stages, the two
 distribution stages and two ``reg_clk`` cycles in which the ``reg_clk`` side
@@ -174,6 +178,63 @@ any of:
 The beats of a cell of another type are dropped without further events. Each
 tile reports the number of links with an event in each cycle on
 ``st_rx_error`` (0 to 16), and the top adds it to that tile's error counter.
+
+Link faults
+~~~~~~~~~~~
+
+Each link has a fault flag, and while it is set the link is left out of every
+lookup (see Lookup). The first three error events above are framing errors.
+Each of them sets the flag, and a type 1 cell whose check matches clears it at
+the beat 7 that updates the link's peer summary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Error event
+     - Fault flag of link ``l``
+   * - Stray beat
+     - counted
+     - set
+   * - Beat 0 of a cell whose type is neither 1 nor 2
+     - counted
+     - set
+   * - New ``rx_sop`` while a cell is unfinished
+     - counted
+     - set
+   * - Type 1 cell whose check does not match (beat 7)
+     - counted
+     - unchanged
+   * - Type 1 cell whose check matches (beat 7)
+     - none
+     - cleared
+   * - Type 2 cell
+     - none
+     - unchanged
+   * - Core reset (``rst_n``)
+     - none
+     - cleared
+   * - Register port reset (``reg_rst_n``) alone
+     - none
+     - unchanged
+
+A failed check does not set the flag, because a healthy peer inverts the
+check on purpose when its transmit stalls past its store (see Link transmit,
+invalidation). A type 2 cell carries no check and does not clear it. Every
+peer sends the chip's flow-status stream, one cell every 8 cycles while its
+broadcast is enabled, so the flag of a healthy link clears within about two
+cells. Note that a link whose peer has broadcast disabled stays excluded
+after a framing error until that peer sends a type 1 cell whose check matches.
+
+The flag changes nothing else. The link's mask table entries are refreshed,
+withdrawn and aged while it is set, and its peer summary is updated, so the
+link can be selected again from the edge at which the flag clears. The flags
+cannot be read through the register port, where a framing error shows only as
+an event in ``ERROR_COUNT``.
+
+Release 1.0 has no fault flag. There a link stays selectable for as long as
+its mask table entries stay reachable, which after the link starts to fail is
+up to three age ticks (about 3,000 cycles at the reset interval).
 
 Link transmit
 -------------
@@ -305,14 +366,20 @@ set when all of these hold:
 - entry (group, ``l``) of the mask table is reachable;
 - local queue (``l``, priority) is not congested (its level bit 1 is clear);
 - the last peer summary received on link ``l`` does not mark the priority
-  congested (summary bit ``2 * priority + 1`` is clear).
+  congested (summary bit ``2 * priority + 1`` is clear);
+- the fault flag of link ``l`` is clear (see Link faults).
 
-A group at or above ``NUM_GROUPS`` returns a zero mask. A lookup sampled at
-edge ``e`` reads the mask table, the levels and the peer summaries as they
-stand after edge ``e``. A reachability beat or summary-bearing beat 7 sampled
-at edge ``b`` has acted at edge ``b+2``, so a lookup sampled at ``b+2`` or
-later sees it and one sampled at ``b+1`` or earlier does not (beat to lookup
-response: 4 edges, the specification's limit being 6).
+Release 1.0 checks only the first three conditions. A group at or above
+``NUM_GROUPS`` returns a zero mask. A lookup sampled at edge ``e`` reads the
+mask table, the levels, the peer summaries and the fault flags as they stand
+after edge ``e``.
+
+A received beat sampled at edge ``b`` has acted at edge ``b+2``. This holds
+for a reachability beat, for a summary-bearing beat 7, for a framing error,
+which sets the fault flag, and for the beat 7 that clears it. A lookup sampled
+at ``b+2`` or later sees the change and one sampled at ``b+1`` or earlier does
+not. The response to a lookup sampled at ``b+2`` comes at ``b+4``, so beat to
+lookup response is 4 edges, the specification's limit being 6.
 
 Mask table
 ~~~~~~~~~~
@@ -551,8 +618,8 @@ is acknowledged and ignored. Fields not listed read 0 and ignore writes.
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x4643_xx01``
-     - ``[31:16]`` 0x4643, ``[15:8]`` ``NUM_GROUPS``, ``[7:0]`` version 1.
+     - ``0x4643_xx02``
+     - ``[31:16]`` 0x4643, ``[15:8]`` ``NUM_GROUPS``, ``[7:0]`` version 2.
    * - ``0x0004``
      - ``CONTROL``
      - RW
@@ -593,6 +660,9 @@ is acknowledged and ignored. Fields not listed read 0 and ignore writes.
      - RO
      - 0
      - Chip bitmap bits ``[32w+31:32w]`` (w = 0 to 31).
+
+At 32 groups ``ID`` reads ``0x4643_2002``. The version field reads 1 in
+release 1.0 and 2 from release 1.1.
 
 Threshold ``i`` belongs to priority ``i[3:2]`` and pair ``i[1]`` (0 for A,
 1 for B); ``i[0]`` selects on (0) or off (1). Reset values: pair A on 512,
@@ -644,3 +714,10 @@ Order where requests meet
      - Sent in consecutive cycles, alternating.
    * - A drop and an invalidation on one link in one cycle
      - Both counted; the second is reported one cycle later.
+   * - A framing error and a clearing beat 7 on one link
+     - They come from different beats, so they never act in one cycle. If
+       both did, the set would win.
+   * - A lookup and a change of a fault flag
+     - For a framing error or a clearing beat 7 sampled at edge ``b``, a
+       lookup sampled at ``b+1`` sees the old flag and one sampled at
+       ``b+2`` or later the new one.
