@@ -13,6 +13,13 @@ The ports, registers and cell formats are specified to the bit in the
 Champagne-FCU interface. This document describes how the block is built to
 meet it. Sizes are planning estimates until the first synthesis.
 
+Release 1.1 adds link fault exclusion. A link that shows a framing error is
+left out of every lookup until its peer again delivers a flow-status cell
+whose check matches. The change is made as a functional ECO on the routed
+release 1.0 layouts of the tile and the block, because the chip floorplan and
+the tile's abstract are already in use (see Link fault ECO). No port, pin or
+register-map entry is added.
+
 =====  ============  ============================  ============================
 Level  Module        Instances                     Cells (planning estimate)
 =====  ============  ============================  ============================
@@ -44,8 +51,9 @@ Status builder  128-bit copy, spine     Sends each 64-bit segment of the tile
                                         last sent.
 Cell receive    about 100 flops per     Registers one beat per link and
                 link                    cycle, tracks framing and the check,
-                                        and decodes reachability codes and
-                                        peer summaries.
+                                        decodes reachability codes and
+                                        peer summaries, and keeps the fault
+                                        flag of each link.
 Mask table      32 flops per group      Holds a 2-bit age for each group and
                                         link. An entry is reachable while its
                                         age is above 0.
@@ -73,11 +81,19 @@ The summary rides in beat 7 with the check, and reaches lookups two cycles
 after that beat. Each tile reports the number of links with a receive error in
 each cycle on ``st_rx_error``.
 
+Release 1.1 gives each link a fault flag, which takes the link out of lookups
+(the rules are given in the interface, section Link faults). The parse stage
+registers a framing error beside the summary write. The flag is set from that
+register and cleared by the summary write, and the set takes precedence. Both
+act at the same edge as the summary, so a lookup sampled one edge after the
+beat still sees the old flag. A clear taken from the input register would act
+one edge early.
+
 A lookup request is registered at the pins and broadcast along the tile. In
 the next cycle each link column computes its mask bit for each port from its
-row of the mask table, the level of its queue at that priority and the summary
-of its peer. The bits are gathered to the four result registers at the centre
-of the outer edge one cycle later.
+row of the mask table, the level of its queue at that priority, the summary of
+its peer and its fault flag. The bits are gathered to the four result
+registers at the centre of the outer edge one cycle later.
 
 Cell inject
 ~~~~~~~~~~~
@@ -189,7 +205,8 @@ paid for by lowering the start rule from five stored beats to four, which
 changes the interface.
 
 The other two paths are shorter. A lookup sampled at edge 2 sees a
-reachability beat or a summary-bearing beat 7 sampled at edge 0.
+reachability beat, a summary-bearing beat 7 or a framing error sampled at
+edge 0.
 
 ====  ==========================  ===========================================
 Edge  Lookup                      Received beat to lookup
@@ -197,9 +214,9 @@ Edge  Lookup                      Received beat to lookup
 0     Request sampled in the pin  Beat sampled in the pin register
       register
 1     Column select, one mask     Beat parsed (codes decoded, check compared
-      bit per column and port     at beat 7)
-2     Mask in the result          Mask table entry or peer summary updated
-      register (limit 4)
+      bit per column and port     at beat 7, framing error registered)
+2     Mask in the result          Mask table entry, peer summary or fault
+      register (limit 4)          flag updated
 4                                 Mask of a lookup sampled at edge 2 in the
                                   result register (limit 6)
 ====  ==========================  ===========================================
@@ -264,6 +281,13 @@ Its longest path from the pin to a tile clock pin is about 300 um. Each tile
 builds its tree from its clock pin and keeps its port registers near its mean
 clock arrival.
 
+The two fault registers of a link (the parse-stage framing register and the
+flag) are clocked from the ungated leaf buffer that clocks the receive
+registers of that link, never from a clock gate. The only gates in a link
+column are those of the mask rows, which open for a reset, a tick or a base
+hit. A flow-status cell hits no base, so a flag behind such a gate would get
+no clock edge for its set or clear.
+
 ======  ==================================================================
 Limit   Clock quantity
 ======  ==================================================================
@@ -310,6 +334,11 @@ it brings its chain back from tile 7 to the scan output in short steps. The
 chains are stitched after placement. With about 5,100 flops in a tile, a tile
 chain holds about 320 flops and a block chain about 2,750 with its share of
 the top, which takes about 28 us to load at 100 MHz.
+
+The 32 fault registers that release 1.1 adds to a tile are scan flops as well.
+Each of the 16 tile chains takes two of them, the nearest that no other chain
+has taken, so the chains stay balanced within one flop. Giving each register
+to its nearest chain alone would not keep that balance.
 
 Power
 -----
@@ -473,3 +502,32 @@ Tile outline at 58% utilization           127.44 x 63.72 um
 At 30 groups the tile has 25,946 cells, 54 from 26,000 against 58 at 32. The
 difference is below what the estimate resolves, so the planned 32 is kept.
 The first synthesis record in ``runs/`` lists the counts from 28 to 40 groups.
+
+Link fault ECO
+~~~~~~~~~~~~~~
+
+Release 1.1 is a script on each level's routed release 1.0 database, which
+make rebuilds from the released RTL and scripts. New and changed cells go into
+free sites, and no released cell moves. The only cells removed are the gates
+that the change leaves without a load. The patch is written by hand as the
+smallest netlist change: a gate in front of each changed register, and the new
+registers with their next-state logic. Copying the whole fan-in cones of the
+changed lookup registers would replace most of the lookup's 1,400 cells. The
+patched netlist is checked for equivalence against a synthesis of the patched
+RTL. The block's own change is the version field of ``ID``, and it takes the
+ECO'd tile views and GDS.
+
+==========================  ============================  ====================
+Target                      Tile                          Block (own cells)
+==========================  ============================  ====================
+Released cells moved        0                             0
+Cells added                 at most 400                   at most 30
+Cells removed               only dead gates of changed    the same
+                            cones, each listed
+Kept as released            ports, pins, pin order,       the same, clock tree
+                            outline, placement, clock     included
+                            tree except the new sinks
+==========================  ============================  ====================
+
+Every other limit of this specification must hold on the ECO'd layouts as it
+does on release 1.0, and the tile's and the block's LEF stay as released.
