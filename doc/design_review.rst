@@ -9,8 +9,11 @@ the hazards of the design), recomputed its budgets, and reported only faults
 that they could show with a failing case. R1 to R10 come from that review.
 R11 to R13 come from a second review of the plan and the requirements,
 made the same way and by reading alone. R14 to R19 come from a reading of
-the signed-off design as it would be handed off, after RTL freeze. The fixes are part of the Champagne-FCU specification and the
-Champagne-FCU interface.
+the signed-off design as it would be handed off, after RTL freeze. E1 to E5
+are the review of the change request for release 1.1 (link fault exclusion),
+read against the requirements and the released interface, specification and
+RTL that it touches. The fixes are part of the Champagne-FCU specification and
+the Champagne-FCU interface.
 
 .. Run names, defined once
 
@@ -24,6 +27,7 @@ Champagne-FCU interface.
 .. |registers| replace:: ``test=registers``
 .. |resets| replace:: ``test=resets``
 .. |floorplan| replace:: ``make check-floorplan-tile``
+.. |faults| replace:: ``test=faults``
 
 Findings
 --------
@@ -218,6 +222,58 @@ Findings
      - low
      - The early run reads the DEF of the placed top.
      - CI (``make early-top``)
+   * - E1
+     - A peer starts a cell five beats behind the stream and its link layer
+       holds ``tx_ready`` low for 11 cycles in it. The store overwrites a
+       needed beat and beat 7 goes out with its check inverted. With the
+       flag set by a failed check, the link left every lookup for as long
+       as its healthy peer kept stalling.
+     - high
+     - Only framing errors (stray beat, unknown type, new start inside an
+       open cell) set the flag. A failed check is counted as before.
+     - |faults| (a peer that invalidates cells under stalls, its lookups
+       unchanged), gate-level runs of the release 1.1 sign-off
+   * - E2
+     - A flag clocked from a clock gate loses its set and clear. The only
+       gates near a link are the mask-row gates, opened by a reset, a tick
+       or a base hit. A type 1 cell hits no base, so the flag gets no edge,
+       and the link stays selectable until the next tick, or for good with
+       ``AGE_INTERVAL`` at 0.
+     - medium
+     - The new registers are clocked from the ungated leaf buffer that
+       clocks the receive registers of their link.
+     - gate-level runs of the ECO'd netlists in the release 1.1 sign-off
+       (``gatesim``), clock sink list in the ECO's run record
+   * - E3
+     - The released chains are slices in x order (7 of 320 flops, 9 of
+       319). Giving each new register to its nearest chain made chain 0
+       322 flops long while chains 10 and 15 stayed at 319, against the
+       rule that chains stay balanced within one flop.
+     - medium
+     - Every chain takes the same number of new registers, the nearest not
+       yet taken.
+     - scan shift simulation through every chain of the ECO'd tile and
+       block (``make checks-tile``, ``make checks-top`` on the ECO'd
+       layouts)
+   * - E4
+     - With one register per link, the clear was taken from the input
+       register stage and acted at ``b+1``, so a lookup sampled at ``b+1``
+       already selected the link, against the stated ``b+2``.
+     - medium
+     - The clear uses the parse-stage summary write (type 1, check
+       matching), and the set a new parse-stage register for the framing
+       error, so both act at ``b+2``.
+     - |faults|, lookups sampled at ``b+1`` and ``b+2`` after a set and
+       after a clear
+   * - E5
+     - A link with bit errors fails type 1 checks and makes framing errors.
+       A type 2 cell whose framing survived, with errors in its codes only,
+       cleared the flag without any check.
+     - medium
+     - Only a type 1 cell whose check matches clears the flag. A link whose
+       peer has broadcast disabled then stays excluded after a framing
+       error, which the interface states.
+     - |faults|, a type 2 cell sent to a faulty link, which stays excluded
 
 Not taken as faults
 -------------------
@@ -276,6 +332,11 @@ Runs and checks
      - Each reset alone and both together at minimum length, in traffic and
        in each cycle of a register transfer, with accesses in the first cycle
        after each reset.
+   * - |faults|
+     - Link faults on the release 1.1 RTL and netlists: a peer that
+       invalidates cells under stalls, lookups sampled at ``b+1`` and
+       ``b+2`` after a framing error and after a clearing beat 7, and a
+       type 2 cell sent to a faulty link.
    * - |floorplan|
      - Utilization, pin sides, order, layers and spacing, keep-outs, chains
        and routing layers of the placed design.
@@ -284,6 +345,12 @@ Runs and checks
        including the block port paths.
    * - Four-state reset simulation (``make reset-tile``, ``make reset-top``)
      - No control output is unknown after reset.
+   * - Scan shift simulation (``make scan-tile``, ``make scan-top``, run by
+       ``make checks-tile`` and ``make checks-top``)
+     - Shift through every chain of the tile and the block.
+   * - Gate-level runs of the sign-off (``gatesim``)
+     - Every testbench run on the synthesized and the final netlist, from
+       random start states and from all ones.
    * - Clock insertion and skew script (``make check-clock-tree``)
      - Insertion and skew at the tile, at the top and flat.
    * - Global-route congestion report of the tile (``build/fcu_tile/route/congestion.rpt``)
