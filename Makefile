@@ -45,6 +45,7 @@ endif
 -include tests/tests.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 .PHONY: all ci mutants synth synth-tile synth-top lint bench equiv-tile early-tile early-top FORCE
 FORCE:
