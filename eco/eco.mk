@@ -48,7 +48,7 @@ eco-tile: $(ECO_TILE)/final/fcu_tile.gds $(ECO_TILE)/final/fcu_tile.png
 eco-tile-views: $(ECO_TILE_VIEWS)/fcu_tile.lef $(foreach corner,$(TILE_CORNERS),$(ECO_TILE_VIEWS)/fcu_tile_$(corner).lib)
 
 $(ECO_TILE)/route/inputs.hash: FORCE $(TILE_LAYOUT)/final/fcu_tile.odb
-	$(call update_stamp,$(call content_hash,$(TILE_LAYOUT)/final/fcu_tile.def $(TILE_SDC) $(TILE_FLOW) flow/fcu_tile/eco.tcl,$(PNR_VERSION)))
+	$(call update_stamp,$(call content_hash,$(TILE_LAYOUT)/final/fcu_tile.def $(TILE_SDC) $(TILE_FLOW) flow/lib/eco.tcl flow/fcu_tile/eco.tcl,$(PNR_VERSION)))
 
 $(ECO_TILE)/final/inputs.hash: FORCE $(ECO_TILE)/route/fcu_tile.odb
 	$(call update_stamp,$(call content_hash,$(ECO_TILE)/route/fcu_tile.def $(TILE_SDC) $(TILE_FLOW) flow/fcu_tile/finish.tcl,$(PNR_VERSION)))
@@ -79,3 +79,36 @@ ECO_TILE_MARKS := {*eco_* *framing_error* *.fault$$*} {u_lookup.g_column*.bits*}
 $(ECO_TILE)/final/fcu_tile.png: $(ECO_TILE)/final/fcu_tile.def flow/lib/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ WIDTH=2400 HIGHLIGHT='$(ECO_TILE_MARKS)' \
 	  openroad -exit -no_init flow/lib/picture.tcl
+
+# Block ECO on the release 1.0 routed block with the ECO tile's views, then the released final script,
+# which merges the ECO tile's GDS
+ECO_TOP := $(ECO)/fcu_top
+ECO_TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(ECO_TOP) SDC=$(TOP_SDC) TILE_VIEWS=$(ECO_TILE_VIEWS) \
+  TILE_GDS=$(ECO_TILE)/final/fcu_tile.gds THREADS=$(TOP_THREADS)
+ECO_TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(ECO_TILE_VIEWS)/fcu_tile_$(corner).lib)
+
+define eco_top_stage
+	@mkdir -p $(@D)
+	$(ECO_TOP_ENV) $(2) $(PNR) $(TOP_SCRIPTS)/$(1) > $(@D)/$(basename $(1)).log 2>&1 || (tail -20 $(@D)/$(basename $(1)).log; exit 1)
+	$(call check_stage_log,$(@D)/$(basename $(1)).log)
+endef
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP)/final/fcu_top.gds
+
+$(ECO_TOP)/route/inputs.hash: FORCE $(TOP_RESULTS)/final/fcu_top.odb $(ECO_TILE_VIEWS)/fcu_tile.lef $(ECO_TILE_LIBS)
+	$(call update_stamp,$(call content_hash,$(TOP_RESULTS)/final/fcu_top.def $(TOP_SDC) $(ECO_TILE_VIEWS)/fcu_tile.lef $(ECO_TILE_LIBS) $(TOP_SETTINGS) $(TOP_SCRIPTS)/setup.tcl flow/lib/eco.tcl $(TOP_SCRIPTS)/eco.tcl,$(PNR_VERSION)))
+
+$(ECO_TOP)/final/inputs.hash: FORCE $(ECO_TOP)/route/fcu_top.odb $(ECO_TILE)/final/fcu_tile.gds
+	$(call update_stamp,$(call content_hash,$(ECO_TOP)/route/fcu_top.def $(TOP_SDC) $(ECO_TILE_LIBS) $(ECO_TILE)/final/fcu_tile.gds $(TOP_SETTINGS) $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/final.tcl,$(PNR_VERSION)))
+
+$(ECO_TOP)/route/fcu_top.odb: $(ECO_TOP)/route/inputs.hash
+	$(call eco_top_stage,eco.tcl,START=$(TOP_RESULTS)/final/fcu_top.odb)
+	grep '^eco:' $(@D)/eco.log
+
+$(ECO_TOP)/final/fcu_top.odb: $(ECO_TOP)/final/inputs.hash
+	$(call eco_top_stage,final.tcl)
+	cat $(@D)/slack.rpt $(@D)/clock.rpt
+
+$(ECO_TOP)/final/fcu_top.def $(ECO_TOP)/final/fcu_top.v $(ECO_TOP)/final/fcu_top.spef \
+  $(ECO_TOP)/final/fcu_top.gds: $(ECO_TOP)/final/fcu_top.odb
