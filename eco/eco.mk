@@ -73,12 +73,10 @@ $(ECO_TILE_VIEWS)/fcu_tile.lef: $(ECO_TILE_VIEWS)/inputs.hash
 $(ECO_TILE_VIEWS)/fcu_tile_%.lib: $(ECO_TILE_VIEWS)/inputs.hash
 	$(call eco_tile_stage,timing_model.tcl,CORNER=$* VIEW_STAGE=final,_$*)
 
-# Picture of the ECO'd tile with the added cells in one colour and the lookup registers that they gate in another
-ECO_TILE_MARKS := {*eco_* *framing_error* *.fault$$*} {u_lookup.g_column*.bits*}
-
-$(ECO_TILE)/final/fcu_tile.png: $(ECO_TILE)/final/fcu_tile.def flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ WIDTH=2400 HIGHLIGHT='$(ECO_TILE_MARKS)' \
-	  openroad -exit -no_init flow/lib/picture.tcl
+# Picture of the ECO'd tile, its added cells in one colour and the released cells wired anew in another
+$(ECO_TILE)/final/fcu_tile.png: $(ECO_TILE)/final/fcu_tile.def flow/lib/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ WIDTH=2400 \
+	  ADDED=$(ECO_TILE)/eco/added.txt REWIRED=$(ECO_TILE)/eco/rewired.txt openroad -exit -no_init flow/lib/eco_picture.tcl
 
 # Block ECO on the release 1.0 routed block with the ECO tile's views, then the released final script,
 # which merges the ECO tile's GDS

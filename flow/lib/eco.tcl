@@ -143,7 +143,7 @@ proc nearest_net {nets polarity place} {
 # Take the fill out, so that new cells find free sites, and record the released cells, their states and the
 # gates that already drive nothing
 proc eco_begin {} {
-  global db block dbu eco_dir report released unloaded_before added new_nets changed_nets
+  global db block dbu eco_dir report released unloaded_before added new_nets changed_nets wiring
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -152,8 +152,10 @@ proc eco_begin {} {
   remove_fillers
   set released {}
   set unloaded_before {}
+  set wiring {}
   foreach inst [$block getInsts] {
     dict set released [$inst getName] [$inst getPlacementStatus]
+    dict set wiring [$inst getName] [cell_wiring $inst]
     if {[unloaded $inst]} {
       dict set unloaded_before [$inst getName] 1
     }
@@ -163,6 +165,17 @@ proc eco_begin {} {
   set changed_nets {}
   note "released cells without fill: [dict size $released]"
   global_route -start_incremental
+}
+
+# Net of each signal pin of a cell
+proc cell_wiring {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
 }
 
 proc add_cell {master name place connections} {
@@ -333,19 +346,25 @@ proc eco_pad_hold {endpoints} {
   }
 }
 
-# List the added cells and save the routed database
+# List the added cells and the released cells whose pins were wired anew, and save the routed database
 proc eco_end {} {
-  global block released swept eco_dir report
+  global block released swept eco_dir report wiring
   set names {}
+  set rewired {}
   foreach inst [$block getInsts] {
-    if {![dict exists $released [$inst getName]]} {
-      lappend names [$inst getName]
+    set name [$inst getName]
+    if {![dict exists $released $name]} {
+      lappend names $name
+    } elseif {[cell_wiring $inst] ne [dict get $wiring $name]} {
+      lappend rewired $name
     }
   }
-  note "cells added [llength $names], swept [llength $swept]"
-  set listing [open $eco_dir/added.txt w]
-  puts $listing [join [lsort $names] "\n"]
-  close $listing
+  note "cells added [llength $names], released cells wired anew [llength $rewired], swept [llength $swept]"
+  foreach {file list} [list added.txt $names rewired.txt $rewired] {
+    set listing [open $eco_dir/$file w]
+    puts $listing [join [lsort $list] "\n"]
+    close $listing
+  }
   close $report
   save_stage route
 }
