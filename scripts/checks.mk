@@ -1,6 +1,6 @@
 # Project checks beyond the sign-off command
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
 CHECK_TIMEOUT ?= 3600
@@ -8,9 +8,9 @@ TILE_CELL := fcu_tile
 TILE_COUNT := 8
 
 # Final views of both levels
-CHECK_TILE_NETLIST := build/fcu_tile/final/fcu_tile.v
-CHECK_TILE_SPEF := build/fcu_tile/final/fcu_tile.spef
-CHECK_TILE_VIEWS := build/fcu_tile/views
+CHECK_TILE_NETLIST ?= build/fcu_tile/final/fcu_tile.v
+CHECK_TILE_SPEF ?= build/fcu_tile/final/fcu_tile.spef
+CHECK_TILE_VIEWS ?= build/fcu_tile/views
 CHECK_TILE_LEF := $(CHECK_TILE_VIEWS)/fcu_tile.lef
 CHECK_TILE_SIGNOFF ?= build/signoff/fcu_tile.record
 CHECK_TOP_SIGNOFF ?= build/signoff/fcu_top.record
@@ -22,8 +22,8 @@ CHECK_TOP_DEF ?= build/fcu_top/place/fcu_top.def
 CHECK_TOP_STAGE ?= final
 CHECK_TOP := $(CHECKS)/top_$(CHECK_TOP_STAGE)
 ifeq ($(CHECK_TOP_STAGE),final)
-CHECK_TOP_NETLIST := build/fcu_top/final/fcu_top.v
-CHECK_TOP_SPEF := build/fcu_top/final/fcu_top.spef
+CHECK_TOP_NETLIST ?= build/fcu_top/final/fcu_top.v
+CHECK_TOP_SPEF ?= build/fcu_top/final/fcu_top.spef
 else
 CHECK_TOP_NETLIST := $(CHECK_TOP)/fcu_top.v
 CHECK_TOP_SPEF :=

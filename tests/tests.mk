@@ -1,6 +1,6 @@
 # Gate-level checks of the final netlists
 
-CHECKS := build/checks_sim
+CHECKS_SIM ?= build/checks_sim
 TILE_FINAL ?= build/fcu_tile/final/fcu_tile.v
 TOP_FINAL ?= build/fcu_top/final/fcu_top.v
 TILE_SCAN_REPORT ?= build/fcu_tile/place_global/scan.rpt
@@ -17,9 +17,9 @@ checks-top: scan-top reset-top
 # The kit models only its regular-Vt cells. The LVT and SLVT cells have the same functions, so a run-time
 # copy of the models is renamed for each flavor.
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CELL_MODELS := $(foreach vt,L SL,$(CHECKS)/cells/asap7_$(vt).v)
+CELL_MODELS := $(foreach vt,L SL,$(CHECKS_SIM)/cells/asap7_$(vt).v)
 
-$(CHECKS)/cells/asap7_%.v:
+$(CHECKS_SIM)/cells/asap7_%.v:
 	@mkdir -p $(@D)
 	cat $(KIT_MODELS)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v $(KIT_MODELS)/empty.v \
 	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
@@ -34,7 +34,7 @@ define run_bench
 endef
 
 # Scan shift through every chain of the tile
-SCAN_TILE := $(CHECKS)/fcu_tile
+SCAN_TILE := $(CHECKS_SIM)/fcu_tile
 SCAN_BENCH := tests/scan/scan_shift.sv
 
 scan-tile: $(TILE_FINAL) $(TILE_SCAN_REPORT) $(CELL_MODELS)
@@ -45,7 +45,7 @@ scan-tile: $(TILE_FINAL) $(TILE_SCAN_REPORT) $(CELL_MODELS)
 
 # Show that a tile with one chain link cut fails, in the trace and in the shift
 SCAN_CUT_CHAIN := 5
-SCAN_BAD := $(CHECKS)/fcu_tile/bad_chain
+SCAN_BAD := $(CHECKS_SIM)/fcu_tile/bad_chain
 
 scan-tile-bad: scan-tile
 	@mkdir -p $(SCAN_BAD)
@@ -63,14 +63,14 @@ scan-tile-bad: scan-tile
 	@echo "scan-tile-bad: the cut chain failed as it must"
 
 # Tile reset from X
-RESET_TILE := $(CHECKS)/fcu_tile
+RESET_TILE := $(CHECKS_SIM)/fcu_tile
 
 reset-tile: $(TILE_FINAL) $(CELL_MODELS)
 	$(call run_bench,reset_tile_tb,$(CELL_MODELS) $(TILE_FINAL) tests/reset/reset_tile_tb.sv,tests/reset,$(RESET_TILE)/reset.log,RESET PASS)
 
 # Show that the reset check fails on a tile whose clock gate never opens, so that its rows miss the reset,
 # and on one whose reset register is never clocked
-RESET_BAD := $(CHECKS)/fcu_tile/bad_reset
+RESET_BAD := $(CHECKS_SIM)/fcu_tile/bad_reset
 RESET_BAD_GATE := u_mask_table.g_link[3].g_base[1].u_gate.u_icg
 RESET_BAD_REGISTER := reset$$_DFF_P_
 
@@ -91,7 +91,7 @@ reset-tile-bad: $(TILE_FINAL) $(CELL_MODELS)
 	@echo "reset-tile-bad: both cases failed as they must"
 
 # Scan shift through every chain of the block, with the tile's final netlist as its model
-SCAN_TOP := $(CHECKS)/fcu_top
+SCAN_TOP := $(CHECKS_SIM)/fcu_top
 
 scan-top: scan-tile $(TOP_FINAL)
 	@mkdir -p $(SCAN_TOP)
@@ -101,14 +101,14 @@ scan-top: scan-tile $(TOP_FINAL)
 
 # Block reset from X
 reset-top: $(TILE_FINAL) $(TOP_FINAL) $(CELL_MODELS)
-	$(call run_bench,reset_top_tb,$(CELL_MODELS) $(TILE_FINAL) $(TOP_FINAL) tests/reset/reset_top_tb.sv,tests/reset,$(CHECKS)/fcu_top/reset.log,RESET PASS)
+	$(call run_bench,reset_top_tb,$(CELL_MODELS) $(TILE_FINAL) $(TOP_FINAL) tests/reset/reset_top_tb.sv,tests/reset,$(CHECKS_SIM)/fcu_top/reset.log,RESET PASS)
 
 # Netlist of an earlier top stage, for a first run before the final one is routed
 # (make reset-top TOP_FINAL=build/checks_sim/fcu_top/cts/fcu_top.v). A static pattern keeps the stage's DEF
 # from being taken for an intermediate file, which make would delete.
-TOP_EARLY_NETLISTS := $(foreach stage,place cts route,$(CHECKS)/fcu_top/$(stage)/fcu_top.v)
+TOP_EARLY_NETLISTS := $(foreach stage,place cts route,$(CHECKS_SIM)/fcu_top/$(stage)/fcu_top.v)
 
-$(TOP_EARLY_NETLISTS): $(CHECKS)/fcu_top/%/fcu_top.v: build/fcu_top/%/fcu_top.def build/fcu_tile/views/fcu_tile.lef
+$(TOP_EARLY_NETLISTS): $(CHECKS_SIM)/fcu_top/%/fcu_top.v: build/fcu_top/%/fcu_top.def build/fcu_tile/views/fcu_tile.lef
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 BLOCK_LEFS=build/fcu_tile/views/fcu_tile.lef DEF=$< NETLIST=$@ \
 	  $(PNR) scripts/def_netlist.tcl > $(@D)/def_netlist.log
