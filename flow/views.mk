@@ -1,7 +1,7 @@
 # Hand-off views
 
-HANDOFF := build/views
-HANDOFF_RUN := build/views_work
+HANDOFF ?= build/views
+HANDOFF_RUN ?= build/views_work
 TILE_HANDOFF := $(HANDOFF)/fcu_tile
 TOP_HANDOFF := $(HANDOFF)/fcu_top
 TILE_HANDOFF_RUN := $(HANDOFF_RUN)/fcu_tile
@@ -10,18 +10,20 @@ HANDOFF_THREADS := 4
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 
-TILE_FINAL_DIR := $(TILE_LAYOUT)/final
-TOP_FINAL_DIR := $(TOP_RESULTS)/final
-TOP_TILE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_TILE_VIEWS)/fcu_tile_$(corner).lib)
+# Databases and tile views that the hand-off is written from
+TILE_FINAL_DIR ?= $(TILE_LAYOUT)/final
+TOP_FINAL_DIR ?= $(TOP_RESULTS)/final
+HANDOFF_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
+TOP_TILE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/fcu_tile_$(corner).lib)
 
 TILE_HANDOFF_FILES := $(addprefix $(TILE_HANDOFF)/fcu_tile,.gds .lef .v .physical.v .spef .scan.txt \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/fcu_top,.gds .lef .v .physical.v .spef .scan.txt .workload.saif \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 
-.PHONY: views views-tile-handoff views-top-handoff
+.PHONY: handoff views-tile-handoff views-top-handoff
 
-views: final-tile final-top views-tile-handoff views-top-handoff
+handoff: views-tile-handoff views-top-handoff
 	@echo "views: $(words $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)) files in $(HANDOFF)"
 
 views-tile-handoff: $(TILE_HANDOFF_FILES)
@@ -45,8 +47,8 @@ HANDOFF_COPIES := $(addprefix $(TILE_HANDOFF)/fcu_tile,.gds .v .spef .lef) $(TIL
 $(TILE_HANDOFF)/fcu_tile.gds: $(TILE_FINAL_DIR)/fcu_tile.gds
 $(TILE_HANDOFF)/fcu_tile.v: $(TILE_FINAL_DIR)/fcu_tile.v
 $(TILE_HANDOFF)/fcu_tile.spef: $(TILE_FINAL_DIR)/fcu_tile.spef
-$(TILE_HANDOFF)/fcu_tile.lef: $(TILE_VIEWS)/fcu_tile.lef
-$(TILE_HANDOFF_LIBS): $(TILE_HANDOFF)/fcu_tile_%.lib: $(TILE_VIEWS)/fcu_tile_%.lib
+$(TILE_HANDOFF)/fcu_tile.lef: $(HANDOFF_TILE_VIEWS)/fcu_tile.lef
+$(TILE_HANDOFF_LIBS): $(TILE_HANDOFF)/fcu_tile_%.lib: $(HANDOFF_TILE_VIEWS)/fcu_tile_%.lib
 $(TOP_HANDOFF)/fcu_top.gds: $(TOP_FINAL_DIR)/fcu_top.gds
 $(TOP_HANDOFF)/fcu_top.v: $(TOP_FINAL_DIR)/fcu_top.v
 $(TOP_HANDOFF)/fcu_top.spef: $(TOP_FINAL_DIR)/fcu_top.spef
@@ -60,7 +62,7 @@ $(TOP_FINAL_DIR)/fcu_top.spef: $(TOP_FINAL_DIR)/fcu_top.odb
 # Stamps of the hand-off steps, each over the content of its inputs
 TILE_FINAL_DEF := $(TILE_FINAL_DIR)/fcu_tile.def
 TOP_FINAL_DEF := $(TOP_FINAL_DIR)/fcu_top.def
-TOP_HANDOFF_SETTINGS := $(TOP_SETTINGS) $(TOP_SCRIPTS)/setup.tcl $(TOP_TILE_VIEWS)/fcu_tile.lef
+TOP_HANDOFF_SETTINGS := $(TOP_SETTINGS) $(TOP_SCRIPTS)/setup.tcl $(HANDOFF_TILE_VIEWS)/fcu_tile.lef
 
 $(TILE_HANDOFF_RUN)/physical/inputs.hash: FORCE $(TILE_FINAL_DIR)/fcu_tile.odb
 	$(call update_stamp,$(call content_hash,$(TILE_FINAL_DEF) flow/lib/physical_netlist.tcl,$(PNR_VERSION)))
@@ -73,7 +75,7 @@ $(foreach mode,$(HANDOFF_MODES),$(TILE_HANDOFF_RUN)/$(mode)/inputs.hash): $(TILE
 	$(call update_stamp,$(call content_hash,$(TILE_FINAL_DEF) $(TILE_FINAL_DIR)/fcu_tile.spef constraints/fcu_tile.$*.sdc \
 	  /opt/signoff/sdc.tcl $(TILE_FLOW) flow/fcu_tile/constraints.tcl,$(PNR_VERSION)))
 
-$(TOP_HANDOFF_RUN)/abstract/inputs.hash: FORCE $(TOP_FINAL_DIR)/fcu_top.odb $(TOP_TILE_VIEWS)/fcu_tile.lef
+$(TOP_HANDOFF_RUN)/abstract/inputs.hash: FORCE $(TOP_FINAL_DIR)/fcu_top.odb $(HANDOFF_TILE_VIEWS)/fcu_tile.lef
 	$(call update_stamp,$(call content_hash,$(TOP_FINAL_DEF) $(TOP_HANDOFF_SETTINGS) $(TOP_SCRIPTS)/abstract.tcl,$(PNR_VERSION)))
 
 $(TOP_HANDOFF_RUN)/model/inputs.hash: FORCE $(TOP_FINAL_DIR)/fcu_top.odb $(TOP_TILE_LIBS)
@@ -98,17 +100,17 @@ $(TILE_HANDOFF)/fcu_tile.%.sdc: $(TILE_HANDOFF_RUN)/%/inputs.hash
 	  flow/fcu_tile/constraints.tcl,constraints)
 
 $(TOP_HANDOFF)/fcu_top.%.sdc: $(TOP_HANDOFF_RUN)/%/inputs.hash
-	$(call handoff_stage,RESULTS=$(TOP_HANDOFF_RUN) FINAL=$(TOP_FINAL_DIR) TILE_VIEWS=$(TOP_TILE_VIEWS) MODE=$* \
+	$(call handoff_stage,RESULTS=$(TOP_HANDOFF_RUN) FINAL=$(TOP_FINAL_DIR) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) MODE=$* \
 	  SDC=constraints/fcu_top.$*.sdc,$(TOP_SCRIPTS)/constraints.tcl,constraints)
 
 # Block abstract
 $(TOP_HANDOFF)/fcu_top.lef: $(TOP_HANDOFF_RUN)/abstract/inputs.hash
-	$(call handoff_stage,RESULTS=$(TOP_HANDOFF_RUN) FINAL=$(TOP_FINAL_DIR) TILE_VIEWS=$(TOP_TILE_VIEWS),\
+	$(call handoff_stage,RESULTS=$(TOP_HANDOFF_RUN) FINAL=$(TOP_FINAL_DIR) TILE_VIEWS=$(HANDOFF_TILE_VIEWS),\
 	  $(TOP_SCRIPTS)/abstract.tcl,abstract)
 
 # Block timing models, one corner a session, on the tile's views
 $(TOP_HANDOFF)/fcu_top_%.lib: $(TOP_HANDOFF_RUN)/model/inputs.hash
-	$(call handoff_stage,RESULTS=$(TOP_HANDOFF_RUN) FINAL=$(TOP_FINAL_DIR) TILE_VIEWS=$(TOP_TILE_VIEWS) CORNER=$* \
+	$(call handoff_stage,RESULTS=$(TOP_HANDOFF_RUN) FINAL=$(TOP_FINAL_DIR) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) CORNER=$* \
 	  SDC=$(TOP_SDC),$(TOP_SCRIPTS)/timing_model.tcl,timing_model_$*)
 
 # Scan chains in shift order, the tile's before the block's, which passes through them
@@ -136,7 +138,8 @@ $(TOP_HANDOFF)/fcu_top.scan.txt: $(TOP_HANDOFF_RUN)/scan/inputs.hash
 # workload runs once on the RTL and records the block's inputs and outputs, and a plain replay of that record
 # drives the final netlists with the trace on. The replay fails where an output differs from the recording.
 ACTIVITY := $(TOP_HANDOFF_RUN)/activity
-ACTIVITY_BENCH := tb/fcu_model_pkg.sv tb/fcu_tb.sv
+ACTIVITY_RTL ?= $(TOP_RTL)
+ACTIVITY_BENCH ?= tb/fcu_model_pkg.sv tb/fcu_tb.sv
 ACTIVITY_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
 ACTIVITY_NETLISTS := $(ACTIVITY)/cells.v flow/fcu_top/activity_cells.sv $(TILE_FINAL_DIR)/fcu_tile.v $(TOP_FINAL_DIR)/fcu_top.v
@@ -146,8 +149,8 @@ VERILATE := verilator --binary --timing --timescale 1ns/1ps --x-initial unique -
 WORKLOAD := +verilator+seed+1 +test=workload +period_ns=1
 VERILATOR_VERSION = $(shell verilator --version)
 
-$(ACTIVITY)/capture/inputs.hash: FORCE
-	$(call update_stamp,$(call content_hash,$(TOP_RTL) $(ACTIVITY_BENCH) flow/fcu_top/activity_cells.sv \
+$(ACTIVITY)/capture/inputs.hash: FORCE $(ACTIVITY_RTL) $(ACTIVITY_BENCH)
+	$(call update_stamp,$(call content_hash,$(ACTIVITY_RTL) $(ACTIVITY_BENCH) flow/fcu_top/activity_cells.sv \
 	  flow/fcu_top/activity_capture.sv,$(VERILATE) $(WORKLOAD) $(VERILATOR_VERSION)))
 
 $(ACTIVITY)/replay/inputs.hash: FORCE $(ACTIVITY)/stimulus.txt $(ACTIVITY_NETLISTS)
@@ -157,7 +160,7 @@ $(ACTIVITY)/replay/inputs.hash: FORCE $(ACTIVITY)/stimulus.txt $(ACTIVITY_NETLIS
 # Record the workload's run on the RTL
 $(ACTIVITY)/stimulus.txt: $(ACTIVITY)/capture/inputs.hash
 	rm -rf $(dir $<)obj
-	$(VERILATE) --top-module fcu_tb --Mdir $(dir $<)obj -o bench flow/fcu_top/activity_cells.sv $(TOP_RTL) \
+	$(VERILATE) --top-module fcu_tb --Mdir $(dir $<)obj -o bench flow/fcu_top/activity_cells.sv $(ACTIVITY_RTL) \
 	  $(ACTIVITY_BENCH) flow/fcu_top/activity_capture.sv > $(dir $<)build.log 2>&1 || (grep -A4 '%Error' $(dir $<)build.log; exit 1)
 	$(dir $<)obj/bench $(WORKLOAD) +stimulus=$@ > $(dir $<)run.log 2>&1 || (tail -20 $(dir $<)run.log; rm -f $@; exit 1)
 	@grep -q '^BENCH PASS' $(dir $<)run.log || { echo "activity: the workload did not pass, see $(dir $<)run.log"; rm -f $@; exit 1; }
