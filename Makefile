@@ -46,8 +46,10 @@ endif
 -include scripts/checks.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include eco/checks.mk
 
-.PHONY: all ci mutants synth synth-tile synth-top lint bench equiv-tile early-tile early-top FORCE
+.PHONY: all ci ci-1.0 mutants mutants-1.0 synth synth-tile synth-top lint bench bench-tile bench-top bench-1.0 equiv-tile early-tile early-top \
+  early-tile-1.0 early-top-1.0 FORCE
 FORCE:
 
 all: synth
@@ -68,12 +70,24 @@ $(TOP_SYNTH)/inputs.hash: FORCE
 # Lint
 lint: lint-tile lint-top
 
-# Bench on the RTL at both levels, with its coverage now that the RTL is frozen, then the mutants that it must catch
-bench:
+# Bench with coverage at both levels, then the mutants that it must catch, on the patched RTL of release 1.1
+bench: bench-tile bench-top
+
+bench-tile: eco-sources
+	signoff run signoff/fcu_tile_eco.toml --only lock,design,bench,coverage --out build/signoff/fcu_tile_eco.bench
+
+bench-top: eco-sources
+	signoff run signoff/fcu_top_eco.toml --only lock,design,bench,coverage --out build/signoff/fcu_top_eco.bench
+
+mutants: eco-sources
+	signoff run signoff/fcu_top_eco.toml --only mutants -j 8 --out build/signoff/fcu_top_eco.mutants
+
+# The same on the released RTL
+bench-1.0:
 	signoff run signoff/fcu_tile.toml --only lock,design,bench,coverage --out build/signoff/fcu_tile.bench
 	signoff run signoff/fcu_top.toml --only lock,design,bench,coverage --out build/signoff/fcu_top.bench
 
-mutants:
+mutants-1.0:
 	signoff run signoff/fcu_top.toml --only mutants -j 8 --out build/signoff/fcu_top.mutants
 
 # Equivalence of the tile's last netlist with the RTL
@@ -82,31 +96,73 @@ equiv-tile: $(TILE_EQUIV)/pass
 $(TILE_EQUIV)/inputs.hash: FORCE $$(TILE_EQ_NETLIST) $(TILE_NETLIST)
 	$(call update_stamp,$(call content_hash,$(TILE_EQ_NETLIST) $(TILE_NETLIST) $(TILE_RTL) $(EQUIV_JOB_FILES),$(TILE_EQ_NETLIST) $(EQUIV_VERSION)))
 
-# Constraints against the specification before routing
-early-tile: $$(TILE_EARLY)
+# Constraints against the specification before routing, on the placed layouts that the ECO starts from
+early-tile: $$(TILE_EARLY) eco-sources
+	signoff run signoff/fcu_tile_eco.toml --early $(TILE_EARLY) --out build/signoff/fcu_tile_eco.early
+
+early-top: $$(TOP_EARLY) eco-sources
+	signoff run signoff/fcu_top_eco.toml --early $(TOP_EARLY) --out build/signoff/fcu_top_eco.early
+
+early-tile-1.0: $$(TILE_EARLY)
 	signoff run signoff/fcu_tile.toml --early $(TILE_EARLY) --out build/signoff/fcu_tile.early
 
-early-top: $$(TOP_EARLY)
+early-top-1.0: $$(TOP_EARLY)
 	signoff run signoff/fcu_top.toml --early $(TOP_EARLY) --out build/signoff/fcu_top.early
 
-# Checks of every landing: the bench at both levels, the tile through placement, its equivalence with the
-# RTL, the floorplan and scan targets of both levels, and the constraints of both levels before routing
-ci: bench
-	$(MAKE) mutants
+# Checks of every landing, on release 1.1: the bench at both levels and the mutants on the patched RTL, the
+# tile through placement and its equivalence with the RTL, the patched tile's netlist against the patched RTL,
+# the floorplan and scan targets of both levels, and the constraints of both levels before routing. The top's
+# early run reads the ECO'd tile's views, which take the tile through the ECO. Every step runs, and the target
+# fails if any of them did.
+ci:
+	@failed=""; \
+	$(MAKE) -k bench || failed="$$failed bench"; \
+	$(MAKE) mutants || failed="$$failed mutants"; \
+	$(MAKE) place-tile || failed="$$failed place-tile"; \
+	$(MAKE) equiv-tile || failed="$$failed equiv-tile"; \
+	$(MAKE) eco-equiv-tile || failed="$$failed eco-equiv-tile"; \
+	$(MAKE) -k check-floorplan-tile check-floorplan-tile-bad || failed="$$failed check-floorplan-tile"; \
+	$(MAKE) abstract-tile synth-top || failed="$$failed abstract-tile"; \
+	$(MAKE) place-top || failed="$$failed place-top"; \
+	$(MAKE) -k check-floorplan-top check-floorplan-top-bad || failed="$$failed check-floorplan-top"; \
+	$(MAKE) early-tile || failed="$$failed early-tile"; \
+	$(MAKE) eco-tile-views || failed="$$failed eco-tile-views"; \
+	$(MAKE) early-top || failed="$$failed early-top"; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: every step passed"
+
+# Checks of every landing on release 1.0, as it was released
+ci-1.0: bench-1.0
+	$(MAKE) mutants-1.0
 	$(MAKE) place-tile
 	$(MAKE) equiv-tile
 	$(MAKE) check-floorplan-tile check-floorplan-tile-bad
 	$(MAKE) abstract-tile synth-top
 	$(MAKE) place-top
 	$(MAKE) check-floorplan-top check-floorplan-top-bad
-	$(MAKE) early-tile
-	$(MAKE) early-top
+	$(MAKE) early-tile-1.0
+	$(MAKE) early-top-1.0
 
-# Sign-off of both levels from the layouts, then the project's own checks; every step runs, and the target
+# Release 1.1 from a clean checkout: release 1.0's layouts, the ECO on them, the sign-off of both ECO
+# configurations, then the own checks on the ECO'd layouts. Every step after the layouts runs, and the target
 # fails if any of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
+.PHONY: signoff signoff-1.0
 signoff:
+	$(MAKE) final-tile views-tile final-top
+	$(MAKE) eco-synth eco-tile eco-tile-views eco-top
+	@failed=""; \
+	signoff run signoff/fcu_tile_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_TILE_RECORD) || failed="$$failed fcu_tile_eco"; \
+	signoff run signoff/fcu_top_eco.toml -j 12 $(SIGNOFF_FLAGS) --out $(ECO_TOP_RECORD) || failed="$$failed fcu_top_eco"; \
+	$(MAKE) eco-checks-tile || failed="$$failed eco-checks-tile"; \
+	$(MAKE) eco-checks-top || failed="$$failed eco-checks-top"; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) eco-checks-bad || failed="$$failed eco-checks-bad"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check of release 1.1 passed"
+
+# Release 1.0 alone
+signoff-1.0:
 	$(MAKE) final-tile views-tile final-top
 	@failed=""; \
 	signoff run signoff/fcu_tile.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/fcu_tile.record || failed="$$failed fcu_tile"; \
@@ -117,3 +173,18 @@ signoff:
 	$(MAKE) -k checks-bad || failed="$$failed checks-bad"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+# Hand-off views of release 1.1 in build/views, from the ECO'd layouts and with the workload activity of the
+# patched testbench, and those of release 1.0 in build/views_1.0
+ECO_HANDOFF = HANDOFF=build/views HANDOFF_RUN=$(ECO)/views_work TILE_FINAL_DIR=$(ECO_TILE)/final \
+  TOP_FINAL_DIR=$(ECO_TOP)/final HANDOFF_TILE_VIEWS=$(ECO_TILE_VIEWS) ACTIVITY_RTL='$(ECO_TOP_RTL)' \
+  ACTIVITY_BENCH='$(ECO_BENCH)'
+
+.PHONY: views views-1.0
+views:
+	$(MAKE) eco-tile eco-tile-views eco-top
+	$(MAKE) handoff $(ECO_HANDOFF)
+
+views-1.0:
+	$(MAKE) final-tile final-top
+	$(MAKE) handoff HANDOFF=build/views_1.0
