@@ -70,7 +70,8 @@
       "+test=ageing",
       "+test=registers",
       "+test=resets +seed=1",
-      "+test=resets +seed=2 +verilator+rand+reset+2"
+      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=faults +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
