@@ -203,3 +203,187 @@ earlier than broadcast enable. Since the RTL raises ``reg_ack`` at least 9
 edges after it executes a write, no cell at the ports can show the difference.
 The counter windows (16 and 24 edges) and the age tick window rest on delays
 that the interface leaves to the implementation, and were not changed.
+
+Release 1.1: link fault exclusion
+---------------------------------
+
+Runs: ``signoff run --only lock,design,bench``, ``--only coverage`` and
+``--only mutants -j 8`` on ``signoff/fcu_top_eco.toml`` and
+``signoff/fcu_tile_eco.toml``, on the patched RTL and the bench of commit
+1774eba (``eco/tb.patch``, applied by ``make eco-sources``). The output
+folders are ``build/signoff/eco_tb.bench``, ``eco_tb.tile.bench``,
+``eco_tb.top.coverage``, ``eco_tb.tile.coverage``, ``eco_tb.top.mutants``
+and ``eco_tb.tile.mutants``.
+
+The model keeps a fault flag for each link. A stray beat, beat 0 of a type
+other than 1 or 2, or a new start inside an open cell sets it. A type 1 cell
+whose check matches clears it at the beat 7 that writes the peer summary.
+A failed check is still an error event but leaves the flag alone, and a type 2
+cell never clears it. The flag acts on the lookups at the same edge as the
+summary, so a beat sampled at edge ``b`` is seen by a lookup sampled at
+``b+2`` and not by one at ``b+1``. A core reset clears every flag. A register
+port reset alone does not. Lookup mask bit ``l`` now also needs the flag of
+link ``l`` clear, and the model expects ``ID`` to read ``0x4643_2002``.
+
+The new run
+~~~~~~~~~~~
+
+``test=faults +seed=1`` stops the age ticks, refreshes every entry of every
+link, and holds fixed lookups on the four ports of tiles 0 and 5 (each port
+its own group and priority, with no queue congested). Every mask bit of those
+ports then shows only the fault flag of its link. The run judges 6,440 such
+bits itself, on top of the model's check of every lookup on every port.
+The bench has twelve runs.
+
+.. list-table:: Checks of test=faults
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Check
+     - What it does
+     - Finding
+   * - stray beat, unknown type, new start inside an open cell
+     - Each kind on all 16 links of both tiles. The lookup sampled at
+       ``b+1`` still selects the link and the one at ``b+2`` excludes it.
+     - E4
+   * - matching type 1 cell
+     - After each set, the lookup at ``b+1`` of the clearing beat 7 still
+       excludes the link and the one at ``b+2`` selects it.
+     - E4
+   * - type 2 cell on a flagged link
+     - A full reachability cell leaves the link excluded in the lookups
+       sampled one to three edges after its beat 7.
+     - E5
+   * - failed check on a flagged link, and on a clear link
+     - A type 1 cell with a wrong check neither clears nor sets the flag.
+       ``ERROR_COUNT`` of each tile rises by 48 over 16 framing errors and
+       32 failed checks.
+     - E1
+   * - busy peers
+     - Four links of tile 0 receive what four links of tile 1 transmit while
+       those stall long enough to invalidate cells. The lookups of tile 0
+       must return ``ffff`` in every cycle, and ``ERROR_COUNT[0]`` must rise
+       by the number of invalidated cells.
+     - E1
+   * - one edge
+     - Stray beats on four links, unknown types on four and new starts on
+       four, all sampled at one edge, with a clearing beat 7 on a thirteenth
+       link at the same edge, in tiles 0 and 5. Each ``ERROR_COUNT`` rises
+       by 12.
+     - E4
+   * - ``reg_rst_n`` alone
+     - Four flagged links stay excluded through a register port reset and
+       after it, and clear as usual afterwards.
+     -
+   * - ``rst_n`` in mid-traffic
+     - Flags set on 16 links, random cells and depths on the other tiles,
+       random ``tx_ready`` on every link, and stray beats sampled in the
+       last three edges before the core enters reset. The lookup in the
+       first cycle after the reset returns a zero mask. Once every entry is
+       refreshed, all links are selected except one that took a stray beat
+       at the first accepted edge.
+     -
+   * - ``ID``
+     - Reads ``0x4643_2002`` at the start, after the register port reset
+       and at the end.
+     -
+
+Until the core reset the run keeps ``AGE_INTERVAL`` at 0, and no clearing
+cell comes with a reachability beat, so a flag whose register is clocked from
+a clock gate loses its set and clear in the gate-level runs of the sign-off.
+Those runs (E2) were not made here.
+
+In the busy-peer check, source link 16 stalls 4 cycles at beat 6, which makes
+it start the next cell at the last edge the start rule allows, 5 beats behind
+the stream, and then stalls 12 cycles at beat 3 of that cell. Every one of
+eight such cells was invalidated. An earlier form of the run used the 11
+cycles of finding E1, and source link 16 invalidated no cell in eight rounds.
+The link then loads its next beat at the edge at which the store overwrites
+it, still takes the old beat, and the cell goes out with a valid check. The
+12-cycle stall is the shortest that shows the finding. The four sources
+invalidated 32 cells in all, and ``ERROR_COUNT[0]`` rose by exactly 32.
+
+Changes to the released runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test=registers`` and ``test=resets`` expect version 2 in ``ID``. In
+``test=receive`` the stray-beat, unknown-type and new-start cases now end
+with a matching status cell, so that the lookups show the mask table again
+and the withdrawals of an unfinished reachability cell are still judged.
+The flags that the other runs raise (stray beats in ``test=registers`` and
+cells cut by the core resets of ``test=resets``) are judged by the model.
+Nothing else changed, and the workload's figures are those of release 1.0.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top
+     - Tile configuration
+   * - bench, 12 runs
+     - pass, 29.9 s (``test=faults`` alone 2.7 s)
+     - pass, 25.9 s (``test=faults`` alone 1.8 s)
+   * - coverage, lines
+     - 100%, 514 of 514
+     - 100%, 235 of 235
+   * - coverage, branches
+     - 100%, 191 of 191
+     - 100%, 82 of 82
+   * - mutants, all drawn
+     - 28 of 30 (545 s)
+     - 30 of 30 (205 s)
+   * - mutants, control logic
+     - 20 of 20
+     - 19 of 20
+
+The bench times are the sign-off's ``rtl_simulation_s``, taken while other
+sign-off jobs kept the machine busy (load average about 10 on 15 cores). The
+workload prints the figures of release 1.0:
+
+.. code-block:: text
+
+   FIGURE cell_interval_cycles 8
+   FIGURE rx_beats_per_cycle 128.00
+   FIGURE depth_to_cell_cycles 16
+   FIGURE beat_to_lookup_cycles 4
+   FIGURE lookup_cycles 2
+
+The survivors are the three of release 1.0: bit 18 of a drop counter and the
+stream beat count guard in the top's draw, and the store's write enable
+without a stream beat in the tile's. Four of the tile's drawn mutants sit in
+the fault logic (the flag term of a lookup bit, two in the stray-beat
+condition and one in the error event). ``test=receive`` caught all four
+first, and ``test=faults`` on its own fails on each of them.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The patched bench was built with Verilator, outside the sign-off, on a
+scratch copy of the release 1.0 RTL whose only change is version 2, so that it
+has no fault flag. Eight runs pass and four fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - First message
+   * - ``test=faults``
+     - edge 841, stray beat, from the set edge: lookup port 0 sampled at
+       edge 838 shows link 0 selected
+   * - ``test=receive``
+     - edge 777, lookup port 0: mask ``ffff``, expected ``dcdc`` (faulty
+       links ``2323``)
+   * - ``test=resets``, both seeds
+     - edge 1046, a link that took a stray beat after the core reset is
+       still selected
+
+Four copies of the model, each with one rule changed, were run with
+``test=faults`` on the patched RTL, and each failed: a failed check setting
+the flag (first at edge 2339, the failed check on a clear link), beat 7 of a
+type 2 cell clearing it (edge 1243), the flag acting one edge early (edge 839,
+the first set) and the flag kept through a core reset (edge 4842, after the
+reset).
