@@ -13,6 +13,10 @@ free_scan_enable $scan_enable $clock_port
 set_dont_use $dont_use_cells
 set_max_transition $output_max_slew [all_outputs]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Pad the patch's endpoints to 9 ps of hold by the flow's timing, which read 1.1 ps above the sign-off's on
+# the first ECO, so that no new path falls below the tile's worst hold of release 1.0 (7.1 ps at FF)
+set eco_hold_margin 9
 eco_begin
 
 # The reset register's output is the inverted reset, and the scan enable comes from its port

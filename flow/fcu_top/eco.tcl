@@ -11,6 +11,7 @@ open_top_stage [file tail [file dirname $::env(START)]]
 set ::env(RESULTS) $results
 set eco_corners $corners
 free_scan_enable $scan_enable core_clk
+set eco_hold_margin $hold_margin
 eco_begin
 
 # The version field of ID is bits 7:0 of the central read word, and goes from 1 to 2.

@@ -1,6 +1,6 @@
 # Functional ECO on a routed database
 
-# The level's script sets design, platform_dir, vt_flavors, eco_corners, hold_margin and the routing
+# The level's script sets design, platform_dir, vt_flavors, eco_corners, eco_hold_margin and the routing
 # settings, reads the start database with its constraints, and then calls these in order: eco_begin, its own
 # netlist patch through add_cell and add_net, eco_sweep, place_new_cells, eco_route, eco_pad_hold and eco_end.
 
@@ -143,7 +143,7 @@ proc nearest_net {nets polarity place} {
 # Take the fill out, so that new cells find free sites, and record the released cells, their states and the
 # gates that already drive nothing
 proc eco_begin {} {
-  global db block dbu eco_dir report released unloaded_before added new_nets changed_nets wiring
+  global db block dbu eco_dir report released unloaded_before added new_nets changed_nets wiring delays
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -163,6 +163,7 @@ proc eco_begin {} {
   set added {}
   set new_nets {}
   set changed_nets {}
+  set delays {}
   note "released cells without fill: [dict size $released]"
   global_route -start_incremental
 }
@@ -210,13 +211,16 @@ proc touch {args} {
 
 # Put a delay cell in front of a register's pin
 proc add_delay {inst pin} {
-  global hold_cell
+  global hold_cell delays
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
-  set delayed [add_net "[$inst getName].eco_delayed_$pin"]
+  set name "[$inst getName].eco_hold_$pin"
+  dict incr delays $name
+  set count [dict get $delays $name]
+  set delayed [add_net "[$inst getName].eco_delayed_${pin}_$count"]
   $iterm disconnect
   $iterm connect $delayed
-  add_cell $hold_cell "[$inst getName].eco_hold_$pin" [centre $inst] [list A $net Y $delayed]
+  add_cell $hold_cell ${name}_$count [centre $inst] [list A $net Y $delayed]
   touch $net $delayed
 }
 
@@ -285,7 +289,7 @@ proc eco_route {label} {
 # the patch's endpoints, a dictionary of pin names without escapes, each with its instance and pin. Returns
 # the endpoints under the hold margin.
 proc report_patch_timing {label endpoints} {
-  global platform_dir eco_dir design hold_margin eco_corners
+  global platform_dir eco_dir design eco_hold_margin eco_corners
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $eco_dir/$design.spef
   foreach corner $eco_corners {
@@ -307,7 +311,7 @@ proc report_patch_timing {label endpoints} {
     set pin_hold [get_property $pin slack_min]
     set setup [expr {min($setup, [get_property $pin slack_max])}]
     set hold [expr {min($hold, $pin_hold)}]
-    if {$pin_hold < $hold_margin} {
+    if {$pin_hold < $eco_hold_margin} {
       lappend short [list {*}[dict get $endpoints $name] $pin_hold]
     }
   }
@@ -323,24 +327,24 @@ proc report_patch_timing {label endpoints} {
   return $short
 }
 
-# Time the routed patch, pad each of its endpoints that misses the hold margin with a delay cell, and route again
+# Time the routed patch, pad each of its endpoints that misses the hold margin with a delay cell, and route
+# again, for at most three rounds
 # Timing repair would also pad released paths that meet hold, which adds hundreds of cells to the patch.
 proc eco_pad_hold {endpoints} {
   global hold_cell
-  set short [report_patch_timing "patch routed" $endpoints]
-  if {![llength $short]} {
-    return
-  }
   set hold_cell HB1xp67_ASAP7_75t_L
-  global_route -start_incremental
-  foreach entry $short {
-    lassign $entry inst pin slack
-    note [format "hold %.1f ps at %s/%s: delay cell added" $slack [$inst getName] $pin]
-    add_delay $inst $pin
+  set short [report_patch_timing "patch routed" $endpoints]
+  for {set round 1} {[llength $short] && $round <= 3} {incr round} {
+    global_route -start_incremental
+    foreach entry $short {
+      lassign $entry inst pin slack
+      note [format "hold %.1f ps at %s/%s: delay cell added" $slack [$inst getName] $pin]
+      add_delay $inst $pin
+    }
+    place_new_cells
+    eco_route "hold padding $round"
+    set short [report_patch_timing "hold padded $round" $endpoints]
   }
-  place_new_cells
-  eco_route "hold padding"
-  set short [report_patch_timing "hold padded" $endpoints]
   if {[llength $short]} {
     error "[llength $short] of the patch's endpoints still miss the hold margin"
   }
