@@ -232,7 +232,12 @@ Findings
      - Only framing errors (stray beat, unknown type, new start inside an
        open cell) set the flag. A failed check is counted as before.
      - |faults| (a peer that invalidates cells under stalls, its lookups
-       unchanged), gate-level runs of the release 1.1 sign-off
+       unchanged), gate-level runs of the release 1.1 sign-off. Worked
+       through the bench, the case as stated invalidates nothing: with an
+       11-cycle stall the link loads its next beat at the edge at which the
+       store overwrites it, and still gets the old beat. A stall of 12
+       cycles is the shortest that invalidates a cell started five beats
+       behind (8 of 8 such cells), so |faults| uses 12.
    * - E2
      - A flag clocked from a clock gate loses its set and clear. The only
        gates near a link are the mask-row gates, opened by a reset, a tick
