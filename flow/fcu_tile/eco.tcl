@@ -213,8 +213,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $report_scan
 
-# Route, pad the hold misses among the patch's endpoints and save
+# Route, repair the patch's slew and hold, and save
 global_connect
 eco_route "patch"
-eco_pad_hold [patch_endpoints]
+eco_repair [patch_endpoints]
 eco_end

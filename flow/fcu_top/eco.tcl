@@ -22,24 +22,32 @@ set address {}
 for {set bit 0} {$bit < 16} {incr bit} {
   lappend address [register [escape "u_reg_port.command_addr\[$bit\]\$_DFFE_PP_"]]
 }
-set decode_place [middle $address]
 set select_place [middle $version]
 
-# Decode an address of 0 from the inverted outputs of the command address
+# Decode an address of 0 from the inverted outputs of the command address, four neighbouring bits a gate, since
+# the address registers lie in two groups some 60 um apart
+set address [lsort -integer -index 1 [lmap register $address {list $register [lindex [centre $register] 0]}]]
+set address [lmap entry $address {lindex $entry 0}]
 set quarters {}
+set quarter_places {}
 for {set quarter 0} {$quarter < 4} {incr quarter} {
+  set bits [lrange $address [expr {4 * $quarter}] [expr {4 * $quarter + 3}]]
   set net [add_net [escape "u_registers.eco_id_quarter\[$quarter\]"]]
   set connections {}
-  foreach pin {A B C D} bit [lrange $address [expr {4 * $quarter}] [expr {4 * $quarter + 3}]] {
+  foreach pin {A B C D} bit $bits {
     lappend connections $pin [pin_net $bit QN]
     touch [pin_net $bit QN]
   }
-  add_cell AND4x1_ASAP7_75t_L [escape "u_registers.eco_id_quarter_gate\[$quarter\]"] $decode_place [concat $connections Y $net]
+  lappend quarter_places [middle $bits]
+  add_cell AND4x1_ASAP7_75t_L [escape "u_registers.eco_id_quarter_gate\[$quarter\]"] [lindex $quarter_places end] \
+    [concat $connections Y $net]
   lappend quarters $net
 }
+set decode_place [list [expr {[tcl::mathop::+ {*}[lmap place $quarter_places {lindex $place 0}]] / 4}] \
+  [expr {[tcl::mathop::+ {*}[lmap place $quarter_places {lindex $place 1}]] / 4}]]
 set hit [add_net u_registers.eco_hit_id]
 set hit_n [add_net u_registers.eco_hit_id_n]
-add_cell AND4x1_ASAP7_75t_L u_registers.eco_hit_id_gate $select_place \
+add_cell AND4x1_ASAP7_75t_L u_registers.eco_hit_id_gate $decode_place \
   [concat {*}[lmap pin {A B C D} net $quarters {list $pin $net}] Y $hit]
 add_cell INVx1_ASAP7_75t_L u_registers.eco_hit_id_n_gate $select_place [list A $hit Y $hit_n]
 
@@ -64,12 +72,12 @@ note "added [llength $added] cells"
 eco_sweep
 place_new_cells
 
-# Route, pad the hold misses at the two registers and save
+# Route, repair the patch's slew and hold, and save
 global_connect
 eco_route "patch"
 set endpoints {}
 foreach register $version {
   dict set endpoints [string map {\\ {}} "[$register getName]/D"] [list $register D]
 }
-eco_pad_hold $endpoints
+eco_repair $endpoints
 eco_end

@@ -2,7 +2,7 @@
 
 # The level's script sets design, platform_dir, vt_flavors, eco_corners, eco_hold_margin and the routing
 # settings, reads the start database with its constraints, and then calls these in order: eco_begin, its own
-# netlist patch through add_cell and add_net, eco_sweep, place_new_cells, eco_route, eco_pad_hold and eco_end.
+# netlist patch through add_cell and add_net, eco_sweep, place_new_cells, eco_route, eco_repair and eco_end.
 
 proc note {text} {
   global report
@@ -143,7 +143,7 @@ proc nearest_net {nets polarity place} {
 # Take the fill out, so that new cells find free sites, and record the released cells, their states and the
 # gates that already drive nothing
 proc eco_begin {} {
-  global db block dbu eco_dir report released unloaded_before added new_nets changed_nets wiring delays
+  global db block dbu eco_dir report released released_nets unloaded_before added new_nets changed_nets wiring delays
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -151,8 +151,12 @@ proc eco_begin {} {
   set report [open $eco_dir/eco.rpt w]
   remove_fillers
   set released {}
+  set released_nets {}
   set unloaded_before {}
   set wiring {}
+  foreach net [$block getNets] {
+    dict set released_nets [$net getName] 1
+  }
   foreach inst [$block getInsts] {
     dict set released [$inst getName] [$inst getPlacementStatus]
     dict set wiring [$inst getName] [cell_wiring $inst]
@@ -327,13 +331,69 @@ proc report_patch_timing {label endpoints} {
   return $short
 }
 
-# Time the routed patch, pad each of its endpoints that misses the hold margin with a delay cell, and route
-# again, for at most three rounds
+# Cells that are not released, each with its master
+proc patch_cells {} {
+  global block released
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]]} {
+      dict set cells [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $cells
+}
+
+# Repair slew, capacitance and fanout on the patch's own nets, every released cell and net held, then place
+# and route what the repair changed
+proc eco_repair_design {} {
+  global block released released_nets
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch [dict exists $released [$inst getName]]
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch [dict exists $released_nets [$net getName]]
+  }
+  set before [patch_cells]
+  global_route -start_incremental
+  repair_design
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  set after [patch_cells]
+  set changed 0
+  dict for {name master} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $master} {
+      incr changed
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          touch [$iterm getNet]
+        }
+      }
+    }
+  }
+  note "design repair: $changed patch cells added or resized"
+  if {$changed == 0} {
+    global_route -end_incremental
+    return 0
+  }
+  place_new_cells
+  eco_route "design repair"
+  return $changed
+}
+
+# Time the routed patch and repair its slew; then pad each of its endpoints that misses the hold margin with
+# a delay cell and route again, for at most three rounds
 # Timing repair would also pad released paths that meet hold, which adds hundreds of cells to the patch.
-proc eco_pad_hold {endpoints} {
+proc eco_repair {endpoints} {
   global hold_cell
   set hold_cell HB1xp67_ASAP7_75t_L
   set short [report_patch_timing "patch routed" $endpoints]
+  if {[eco_repair_design]} {
+    set short [report_patch_timing "design repaired" $endpoints]
+  }
   for {set round 1} {[llength $short] && $round <= 3} {incr round} {
     global_route -start_incremental
     foreach entry $short {
