@@ -251,21 +251,22 @@ proc eco_sweep {} {
   note "swept [llength $swept] gates without a load: [join $swept { }]"
 }
 
-# Legalize the cells that are not released, every released cell held where it is
-proc place_new_cells {} {
+# Lock every released cell where it is, or give each its own placement state again
+proc hold_released {hold} {
   global block released
-  foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $released $name]} {
-      $inst setPlacementStatus [dict get $released $name]
+      $inst setPlacementStatus [expr {$hold ? "LOCKED" : [dict get $released $name]}]
     }
   }
+}
+
+# Legalize the cells that are not released, every released cell held where it is
+proc place_new_cells {} {
+  hold_released 1
+  detailed_placement
+  hold_released 0
   check_placement
 }
 
@@ -343,8 +344,9 @@ proc patch_cells {} {
   return $cells
 }
 
-# Repair slew, capacitance and fanout on the patch's own nets, every released cell and net held, then place
-# and route what the repair changed
+# Repair slew, capacitance and fanout on the patch's own nets, every released cell and net held in place and
+# kind (the repair otherwise nudged two released buffers of the block by a site), then place and route what
+# the repair changed
 proc eco_repair_design {} {
   global block released released_nets
   foreach inst [$block getInsts] {
@@ -355,7 +357,9 @@ proc eco_repair_design {} {
   }
   set before [patch_cells]
   global_route -start_incremental
+  hold_released 1
   repair_design
+  hold_released 0
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
