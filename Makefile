@@ -143,36 +143,46 @@ ci-1.0: bench-1.0
 	$(MAKE) early-tile-1.0
 	$(MAKE) early-top-1.0
 
-# Release 1.1 from a clean checkout: release 1.0's layouts, the ECO on them, the sign-off of both ECO
-# configurations, then the own checks on the ECO'd layouts. Every step after the layouts runs, and the target
-# fails if any of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Release 1.1 from a clean checkout: release 1.0's layouts, the ECO on them and the reference netlists of the
+# patched RTL, the sign-off of both ECO configurations, then the own checks on the ECO'd layouts. Every step
+# after the layouts runs, and the target fails if any of them did. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+# Keep each sign-off run on a line without a sub-make, because make -n carries out every line that names the
+# variable MAKE and would start the runs. The steps that fail are listed in a file instead.
 SIGNOFF_FLAGS ?=
+SIGNOFF_FAILED := build/signoff.failed
+SIGNOFF_FAILED_1.0 := build/signoff-1.0.failed
+
+# Report the steps that failed, and fail if there are any
+define signoff_verdict
+	@if [ -s $(1) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(1))"; exit 1; fi
+	@echo "signoff: every level and check passed"
+endef
+
 .PHONY: signoff signoff-1.0
 signoff:
 	$(MAKE) final-tile views-tile final-top
 	$(MAKE) eco-synth eco-tile eco-tile-views eco-top
-	@failed=""; \
-	signoff run signoff/fcu_tile_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_TILE_RECORD) || failed="$$failed fcu_tile_eco"; \
-	signoff run signoff/fcu_top_eco.toml -j 12 $(SIGNOFF_FLAGS) --out $(ECO_TOP_RECORD) || failed="$$failed fcu_top_eco"; \
-	$(MAKE) eco-checks-tile || failed="$$failed eco-checks-tile"; \
-	$(MAKE) eco-checks-top || failed="$$failed eco-checks-top"; \
-	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
-	$(MAKE) eco-checks-bad || failed="$$failed eco-checks-bad"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check of release 1.1 passed"
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/fcu_tile_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_TILE_RECORD) || echo fcu_tile_eco >> $(SIGNOFF_FAILED)
+	signoff run signoff/fcu_top_eco.toml -j 12 $(SIGNOFF_FLAGS) --out $(ECO_TOP_RECORD) || echo fcu_top_eco >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-checks-tile || echo eco-checks-tile >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-checks-top || echo eco-checks-top >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-checks-bad || echo eco-checks-bad >> $(SIGNOFF_FAILED)
+	$(call signoff_verdict,$(SIGNOFF_FAILED))
 
 # Release 1.0 alone
 signoff-1.0:
 	$(MAKE) final-tile views-tile final-top
-	@failed=""; \
-	signoff run signoff/fcu_tile.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/fcu_tile.record || failed="$$failed fcu_tile"; \
-	signoff run signoff/fcu_top.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/fcu_top.record || failed="$$failed fcu_top"; \
-	$(MAKE) checks-tile || failed="$$failed checks-tile"; \
-	$(MAKE) checks-top || failed="$$failed checks-top"; \
-	$(MAKE) -k checks || failed="$$failed checks"; \
-	$(MAKE) -k checks-bad || failed="$$failed checks-bad"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and check passed"
+	@rm -f $(SIGNOFF_FAILED_1.0)
+	signoff run signoff/fcu_tile.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/fcu_tile.record || echo fcu_tile >> $(SIGNOFF_FAILED_1.0)
+	signoff run signoff/fcu_top.toml -j 12 $(SIGNOFF_FLAGS) --out build/signoff/fcu_top.record || echo fcu_top >> $(SIGNOFF_FAILED_1.0)
+	$(MAKE) checks-tile || echo checks-tile >> $(SIGNOFF_FAILED_1.0)
+	$(MAKE) checks-top || echo checks-top >> $(SIGNOFF_FAILED_1.0)
+	$(MAKE) -k checks || echo checks >> $(SIGNOFF_FAILED_1.0)
+	$(MAKE) -k checks-bad || echo checks-bad >> $(SIGNOFF_FAILED_1.0)
+	$(call signoff_verdict,$(SIGNOFF_FAILED_1.0))
 
 # Hand-off views of release 1.1 in build/views, from the ECO'd layouts and with the workload activity of the
 # patched testbench, and those of release 1.0 in build/views_1.0
