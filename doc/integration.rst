@@ -7,7 +7,8 @@ the chip floorplan between the link-layer and queue-manager slices that it
 serves. Its ports and behaviour are given in the Champagne-FCU interface, and
 its construction in the Champagne-FCU specification. The figures below are
 those of release 1.0, the layouts and views that the release run built from a
-clean clone of commit 64347e2, as ``make views`` reads them.
+clean clone of commit 64347e2, as ``make views`` reads them, unless they are
+marked as release 1.1's. The last section lists what changed in release 1.1.
 
 Placement
 ---------
@@ -360,3 +361,64 @@ traces the testbench, so ``make views`` runs the workload once on the RTL in
 Verilator, records the block's inputs and outputs, and replays that record on
 the final netlists of both levels with the trace on. The replay compared the
 outputs in 21,610 core cycles with no difference.
+
+Release 1.1
+-----------
+
+Release 1.1 leaves a link out of every lookup after a framing error on it, until
+its peer delivers a flow-status cell whose check matches (interface, section
+Link faults), and its ``ID`` reads version 2. It adds no port, pin or register
+address. It was made as an ECO on the routed layouts of release 1.0: no cell
+of release 1.0 moved, 250 cells were added in each tile and 14 in the top's own
+logic, and the clock tree keeps its cells, with the tile's 32 new registers as
+its only new sinks. The run record is ``runs/eco_1_1.rst``.
+
+Both LEF views are the same, byte for byte, as those of release 1.0, so the
+block's place in the chip floorplan and its power connections stay as they
+are. The block's SDC views are also unchanged. Every other view must be taken
+again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+   * - ``fcu_top.gds``, ``fcu_top.v``, ``fcu_top.physical.v``
+     - the ECO'd block, with the ECO'd tiles merged in
+   * - ``fcu_top.spef``
+     - new parasitics of the nets that the ECO routed
+   * - ``fcu_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - rebuilt on the ECO'd tile's models
+   * - ``fcu_top.scan.txt``
+     - two more flops in each tile chain, so 16 more in each core chain
+   * - ``fcu_top.workload.saif``
+     - the workload of the release 1.1 testbench on the ECO'd netlists
+   * - tile views (``fcu_tile.*`` but the LEF)
+     - rebuilt from the ECO'd tile. The tile's SDC views name another
+       reference register, since the new registers moved the mean clock
+       arrival, with the same budgets.
+
+The chains of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Elements from ``scan_in`` to ``scan_out``
+     - Flops
+     - Output
+   * - 0 to 6
+     - 322 in each tile, then 228 in the top
+     - 2,804
+     - true
+   * - 7 to 15
+     - 321 in each tile, then 227 in the top
+     - 2,795
+     - inverted
+   * - 16
+     - 74 ``reg_clk`` registers
+     - 74
+     - true
+
+The tile holds 5,143 scan flops and the block 44,857. Loading the longest
+chain takes 2,804 cycles, 28.0 us at 100 MHz.
