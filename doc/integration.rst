@@ -394,9 +394,11 @@ again:
    * - ``fcu_top.workload.saif``
      - the workload of the release 1.1 testbench on the ECO'd netlists
    * - tile views (``fcu_tile.*`` but the LEF)
-     - rebuilt from the ECO'd tile. The tile's SDC views name another
-       reference register, since the new registers moved the mean clock
-       arrival, with the same budgets.
+     - rebuilt from the ECO'd tile. The tile's SDC views keep every budget
+       but count from another reference register, since the new registers
+       moved the mean clock arrival: ``u_depth_compare.depth[42]`` at 160.9,
+       118.6 and 95.1 ps (SS, TT, FF), where release 1.0 had link 10's
+       ``beat_sop`` at 160.6, 118.4 and 95.0 ps.
 
 The chains of release 1.1:
 
