@@ -16,6 +16,23 @@ fcu_tile,setup_slack_ns,0.113064
 fcu_tile,synth_cells,26058
 fcu_tile,timed_endpoints,27203
 fcu_tile,wire_length_um,247671
+fcu_tile_eco,bench_beat_to_lookup_cycles,4
+fcu_tile_eco,bench_cell_interval_cycles,8
+fcu_tile_eco,bench_depth_to_cell_cycles,16
+fcu_tile_eco,bench_lookup_cycles,2
+fcu_tile_eco,bench_rx_beats_per_cycle,128
+fcu_tile_eco,cell_area_um2,4647.03
+fcu_tile_eco,core_area_um2,7846.96
+fcu_tile_eco,die_area_um2,8120.48
+fcu_tile_eco,excepted_endpoints,0
+fcu_tile_eco,exceptions,1
+fcu_tile_eco,hold_slack_ns,0.006966
+fcu_tile_eco,period_ns,1
+fcu_tile_eco,power_mw,16.8438
+fcu_tile_eco,setup_slack_ns,0.112128
+fcu_tile_eco,synth_cells,26236
+fcu_tile_eco,timed_endpoints,27363
+fcu_tile_eco,wire_length_um,249473
 fcu_top,bench_beat_to_lookup_cycles,4
 fcu_top,bench_cell_interval_cycles,8
 fcu_top,bench_depth_to_cell_cycles,16
@@ -34,3 +51,21 @@ fcu_top,setup_slack_ns,0.092929
 fcu_top,synth_cells,15062
 fcu_top,timed_endpoints,49361
 fcu_top,wire_length_um,337533
+fcu_top_eco,bench_beat_to_lookup_cycles,4
+fcu_top_eco,bench_cell_interval_cycles,8
+fcu_top_eco,bench_depth_to_cell_cycles,16
+fcu_top_eco,bench_lookup_cycles,2
+fcu_top_eco,bench_rx_beats_per_cycle,128
+fcu_top_eco,cell_area_um2,4468.6
+fcu_top_eco,core_area_um2,83640.2
+fcu_top_eco,die_area_um2,84402.1
+fcu_top_eco,excepted_endpoints,11491
+fcu_top_eco,exceptions,19
+fcu_top_eco,hold_slack_ns,0.004899
+fcu_top_eco,max_delays_ns,11
+fcu_top_eco,period_ns,1
+fcu_top_eco,power_mw,153.292
+fcu_top_eco,setup_slack_ns,0.092912
+fcu_top_eco,synth_cells,15114
+fcu_top_eco,timed_endpoints,49361
+fcu_top_eco,wire_length_um,337785
