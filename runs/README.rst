@@ -318,3 +318,47 @@ of each run that decided something.
      - 0
      - die 8,120.48 and 84,402.1 um2
      - release_1_0.rst
+   * - tile ECO, hold margin 6 ps, ``--only logic,timing,layout,decks``
+     - 9b891d2
+     - tile
+     - ECO routed, 244 cells added; all 21 checks run pass
+     - +111.7 ps
+     - 0
+     - +5.8 ps (new scan path)
+     - 0
+     - 0
+     - 4,646.7 um2 of cells
+     - eco_1_1.rst
+   * - block ECO, ``--only logic,timing,layout``
+     - 71ef8c5
+     - top
+     - ECO routed, 8 cells added; electrical FAIL (4 slew misses on the patch's nets)
+     - +92.9 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - n/a
+     - n/a
+     - eco_1_1.rst
+   * - release 1.1 run, tile ECO whole sign-off ``--record``
+     - 19a8a30
+     - tile
+     - ECO routed, 250 cells added, SIGNOFF PASS
+     - +112.1 ps
+     - 0
+     - +7.0 ps
+     - 0
+     - 0
+     - 4,647.0 um2 of cells, 31,785 placed
+     - eco_1_1.rst
+   * - release 1.1 run, block ECO whole sign-off ``--record``
+     - 19a8a30
+     - top
+     - ECO routed, 14 cells added, SIGNOFF PASS
+     - +92.9 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 4,468.6 um2 of cells, 37,907 placed
+     - eco_1_1.rst
