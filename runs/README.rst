@@ -362,3 +362,25 @@ of each run that decided something.
      - 0
      - 4,468.6 um2 of cells, 37,907 placed
      - eco_1_1.rst
+   * - release 1.1: make signoff, make views, both ECO ``--release`` runs
+     - 19a8a30 (``--release`` at 6f4a04b)
+     - both
+     - whole sign-off and ``--release`` of both ECO configurations, SIGNOFF PASS; own checks pass; 23 views
+     - +112.1 ps tile, +92.9 ps top
+     - 0
+     - +7.0 ps tile, +4.9 ps top, +2.6 ps flat
+     - 0
+     - 0
+     - die 8,120.48 and 84,402.1 um2; 250 and 14 cells added
+     - release_1_1.rst
+   * - CI from a clean clone
+     - f74fdab
+     - both
+     - make ci on release 1.1, passed in 23 min 43 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_1.rst

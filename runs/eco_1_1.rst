@@ -242,3 +242,45 @@ block's patch needed no delay cell. Its slew repair found four slew misses
 and put six buffers on four of the patch's nets: the
 address decode sits by the command address registers (x 40 to 105 um) and
 the version registers at x 179 um, so its output runs 133 um along the spine.
+
+Own checks on the ECO'd layouts
+-------------------------------
+
+``make eco-checks-tile eco-checks-top eco-checks eco-checks-bad`` in the
+release run all passed, and each bad case failed as it must. Every chain
+shifts as loaded: 16 tile chains of 321 and 322 flops (5,143) and 17 block
+chains of 74 to 2,804 (44,857). The reset check leaves no control output
+unknown at either level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - Release 1.1
+   * - flat setup at SS, hold at FF
+     - +100.6 and +3.2 ps
+     - +100.6 and +2.6 ps
+   * - flat scan enable setup at SS, hold at FF
+     - +5,082.2 and +18.8 ps
+     - +5,082.0 and +17.7 ps
+   * - tile insertion and skew at SS
+     - 168.7 and 26.0 ps
+     - 168.6 and 25.9 ps
+   * - block insertion and skew at SS, flat
+     - 410.9 and 87.1 ps
+     - 410.9 and 87.1 ps
+   * - SLVT share, tile, top, flat
+     - 0.4%, 8.0%, 1.4%
+     - 0.4%, 8.0%, 1.3%
+   * - IR at each tile instance, 1.25 times the workload, VDD and VSS
+     - 1.61% to 1.90%, 0.90% to 1.57%
+     - 1.62% to 1.91%, 0.90% to 1.58%
+
+The worst flat hold is on the same path as in release 1.0, from the block
+input ``qd_depth[1035]`` through its port buffer to
+``u_tile_1/u_depth_compare.depth[395]``, and lost 0.6 ps. Neither patch
+changed that path's cells, so the loss most likely comes from the tile's
+clock arrival at that register, since the tile's tree took 32 new sinks; the
+paths of the two runs were not compared stage by stage. The block's own timing, which sees the tile through its Liberty view,
+kept its +4.9 ps.
