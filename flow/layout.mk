@@ -2,7 +2,9 @@
 
 TILE_LAYOUT := build/fcu_tile
 TILE_VIEWS := $(TILE_LAYOUT)/views
-TILE_FLOW := flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/ports.tcl flow/fcu_tile/setup.tcl
+# Settings of a speed grade other than the released one, sourced after setup.tcl (none for the release)
+TILE_GRADE_SETUP ?=
+TILE_FLOW := flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/ports.tcl flow/fcu_tile/setup.tcl $(TILE_GRADE_SETUP)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_CORNERS := SS TT FF
 # Stage whose database the views are written from: final for the hand-off, place for an early start at the top
@@ -12,7 +14,7 @@ TILE_VIEW_STAGE ?= final
 define tile_stage
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(TILE_LAYOUT) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) \
-	  THREADS=$(THREADS) $(2) $(PNR) flow/fcu_tile/$(1) 2>&1 | tee $(@D)/$(basename $(1))$(3).log
+	  THREADS=$(THREADS) GRADE_SETUP=$(TILE_GRADE_SETUP) $(2) $(PNR) flow/fcu_tile/$(1) 2>&1 | tee $(@D)/$(basename $(1))$(3).log
 	$(call check_stage_log,$(@D)/$(basename $(1))$(3).log)
 endef
 

@@ -10,9 +10,11 @@ OPENROAD ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOP_THREADS ?= 4
 
-TOP_SETTINGS := flow/lib/platform.tcl flow/lib/stage.tcl
+# Settings of a speed grade other than the released one, sourced after setup.tcl (none for the release)
+TOP_GRADE_SETUP ?=
+TOP_SETTINGS := flow/lib/platform.tcl flow/lib/stage.tcl $(TOP_GRADE_SETUP)
 TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(TOP_RESULTS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
-  TILE_VIEWS=$(TOP_TILE_VIEWS) TILE_GDS=$(TOP_TILE_GDS) THREADS=$(TOP_THREADS)
+  TILE_VIEWS=$(TOP_TILE_VIEWS) TILE_GDS=$(TOP_TILE_GDS) THREADS=$(TOP_THREADS) GRADE_SETUP=$(TOP_GRADE_SETUP)
 
 # Each stage takes the settings up to its own section, so that a later stage's setting leaves it alone
 top_setup = $(shell sed -n '1,/^# $(1)/p' $(TOP_SCRIPTS)/setup.tcl | sha256sum)

@@ -14,6 +14,9 @@ HANDOFF_CORNERS := SS TT FF
 TILE_FINAL_DIR ?= $(TILE_LAYOUT)/final
 TOP_FINAL_DIR ?= $(TOP_RESULTS)/final
 HANDOFF_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
+# Constraints of each level, as a name that takes .MODE.sdc
+HANDOFF_TILE_SDC := $(basename $(basename $(TILE_SDC)))
+HANDOFF_TOP_SDC := $(basename $(basename $(TOP_SDC)))
 TOP_TILE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/fcu_tile_$(corner).lib)
 
 TILE_HANDOFF_FILES := $(addprefix $(TILE_HANDOFF)/fcu_tile,.gds .lef .v .physical.v .spef .scan.txt \
@@ -72,7 +75,7 @@ $(TOP_HANDOFF_RUN)/physical/inputs.hash: FORCE $(TOP_FINAL_DIR)/fcu_top.odb
 
 $(foreach mode,$(HANDOFF_MODES),$(TILE_HANDOFF_RUN)/$(mode)/inputs.hash): $(TILE_HANDOFF_RUN)/%/inputs.hash: \
   FORCE $(TILE_FINAL_DIR)/fcu_tile.odb
-	$(call update_stamp,$(call content_hash,$(TILE_FINAL_DEF) $(TILE_FINAL_DIR)/fcu_tile.spef constraints/fcu_tile.$*.sdc \
+	$(call update_stamp,$(call content_hash,$(TILE_FINAL_DEF) $(TILE_FINAL_DIR)/fcu_tile.spef $(HANDOFF_TILE_SDC).$*.sdc \
 	  /opt/signoff/sdc.tcl $(TILE_FLOW) flow/fcu_tile/constraints.tcl,$(PNR_VERSION)))
 
 $(TOP_HANDOFF_RUN)/abstract/inputs.hash: FORCE $(TOP_FINAL_DIR)/fcu_top.odb $(HANDOFF_TILE_VIEWS)/fcu_tile.lef
@@ -84,7 +87,7 @@ $(TOP_HANDOFF_RUN)/model/inputs.hash: FORCE $(TOP_FINAL_DIR)/fcu_top.odb $(TOP_T
 
 $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF_RUN)/$(mode)/inputs.hash): $(TOP_HANDOFF_RUN)/%/inputs.hash: \
   FORCE $(TOP_FINAL_DIR)/fcu_top.odb $(TOP_TILE_LIBS)
-	$(call update_stamp,$(call content_hash,$(TOP_FINAL_DEF) $(TOP_FINAL_DIR)/fcu_top.spef constraints/fcu_top.$*.sdc \
+	$(call update_stamp,$(call content_hash,$(TOP_FINAL_DEF) $(TOP_FINAL_DIR)/fcu_top.spef $(HANDOFF_TOP_SDC).$*.sdc \
 	  $(TOP_TILE_LIBS) /opt/signoff/sdc.tcl $(TOP_HANDOFF_SETTINGS) $(TOP_SCRIPTS)/constraints.tcl,$(PNR_VERSION)))
 
 # Netlists with the physical cells
@@ -96,12 +99,12 @@ $(TOP_HANDOFF)/fcu_top.physical.v: $(TOP_HANDOFF_RUN)/physical/inputs.hash
 
 # Constraints of each mode, with the port budgets resolved on the final layout
 $(TILE_HANDOFF)/fcu_tile.%.sdc: $(TILE_HANDOFF_RUN)/%/inputs.hash
-	$(call handoff_stage,RESULTS=$(TILE_HANDOFF_RUN) FINAL=$(TILE_FINAL_DIR) MODE=$* SDC=constraints/fcu_tile.$*.sdc,\
+	$(call handoff_stage,RESULTS=$(TILE_HANDOFF_RUN) FINAL=$(TILE_FINAL_DIR) MODE=$* SDC=$(HANDOFF_TILE_SDC).$*.sdc,\
 	  flow/fcu_tile/constraints.tcl,constraints)
 
 $(TOP_HANDOFF)/fcu_top.%.sdc: $(TOP_HANDOFF_RUN)/%/inputs.hash
 	$(call handoff_stage,RESULTS=$(TOP_HANDOFF_RUN) FINAL=$(TOP_FINAL_DIR) TILE_VIEWS=$(HANDOFF_TILE_VIEWS) MODE=$* \
-	  SDC=constraints/fcu_top.$*.sdc,$(TOP_SCRIPTS)/constraints.tcl,constraints)
+	  SDC=$(HANDOFF_TOP_SDC).$*.sdc,$(TOP_SCRIPTS)/constraints.tcl,constraints)
 
 # Block abstract
 $(TOP_HANDOFF)/fcu_top.lef: $(TOP_HANDOFF_RUN)/abstract/inputs.hash
@@ -133,7 +136,7 @@ $(TOP_HANDOFF)/fcu_top.scan.txt: $(TOP_HANDOFF_RUN)/scan/inputs.hash
 	  --table $(dir $<)chains.txt --order $@ | tee $(dir $<)scan_chains.log
 
 # Power-virus activity of the final netlists of both levels, over the whole workload run
-# The workload is the sign-off's power run: test=workload at the core clock's 1 ns, from time 0 to its end.
+# The workload is the sign-off's power run: test=workload at the grade's core clock (1 ns released), from time 0 to its end.
 # Verilator stops with an internal error when it traces the testbench, whose tasks run under fork, so the
 # workload runs once on the RTL and records the block's inputs and outputs, and a plain replay of that record
 # drives the final netlists with the trace on. The replay fails where an output differs from the recording.
@@ -146,7 +149,9 @@ ACTIVITY_NETLISTS := $(ACTIVITY)/cells.v flow/fcu_top/activity_cells.sv $(TILE_F
 VERILATE := verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint \
   -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -j $(HANDOFF_THREADS) --output-groups $(HANDOFF_THREADS) \
   --output-split-cfuncs 1000 -MAKEFLAGS OPT_FAST=-O1
-WORKLOAD := +verilator+seed+1 +test=workload +period_ns=1
+# Core clock period of the workload run, in ns: 1 for the released grade
+WORKLOAD_PERIOD_NS ?= 1
+WORKLOAD := +verilator+seed+1 +test=workload +period_ns=$(WORKLOAD_PERIOD_NS)
 VERILATOR_VERSION = $(shell verilator --version)
 
 $(ACTIVITY)/capture/inputs.hash: FORCE $(ACTIVITY_RTL) $(ACTIVITY_BENCH)

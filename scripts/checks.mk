@@ -15,6 +15,9 @@ CHECK_TILE_LEF := $(CHECK_TILE_VIEWS)/fcu_tile.lef
 CHECK_TILE_SIGNOFF ?= build/signoff/fcu_tile.record
 CHECK_TOP_SIGNOFF ?= build/signoff/fcu_top.record
 CHECK_TOP_DEF ?= build/fcu_top/place/fcu_top.def
+# Constraints of each level, as a name that takes .MODE.sdc
+CHECK_TILE_SDC ?= constraints/fcu_tile
+CHECK_TOP_SDC ?= constraints/fcu_top
 
 # Stage of the top that the top and flat checks read
 # Any stage but final has no routed parasitics of the top, so its figures only exercise the scripts and the
@@ -101,8 +104,8 @@ FLAT_SESSIONS := $(call sessions,$(CHECK_TOP)/flat)
 
 # Content stamps of each level's inputs
 # The sessions hang on these stamps and never on a file of the layout, so that no check can start a layout stage.
-CHECK_TILE_INPUTS := $(CHECK_TILE_NETLIST) $(CHECK_TILE_SPEF) constraints/fcu_tile.func.sdc constraints/fcu_tile.shift.sdc
-CHECK_TOP_INPUTS := $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) constraints/fcu_top.func.sdc constraints/fcu_top.shift.sdc
+CHECK_TILE_INPUTS := $(CHECK_TILE_NETLIST) $(CHECK_TILE_SPEF) $(CHECK_TILE_SDC).func.sdc $(CHECK_TILE_SDC).shift.sdc
+CHECK_TOP_INPUTS := $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_TOP_SDC).func.sdc $(CHECK_TOP_SDC).shift.sdc
 CHECK_VIEWS := $(foreach corner,$(CHECK_CORNERS),$(CHECK_TILE_VIEWS)/fcu_tile_$(corner).lib)
 
 $(CHECKS)/tile/inputs.hash: FORCE
@@ -116,17 +119,17 @@ $(CHECK_TOP)/flat/inputs.hash: FORCE $(CHECK_TOP_BUILT)
 
 # Tile alone
 $(CHECKS)/tile/%.tsv: $(CHECKS)/tile/inputs.hash scripts/level_timing.tcl $(session_libs)
-	$(call sta_session,fcu_tile,$(CHECK_TILE_NETLIST),$(CHECK_TILE_SPEF),,constraints/fcu_tile.$(session_mode).sdc)
+	$(call sta_session,fcu_tile,$(CHECK_TILE_NETLIST),$(CHECK_TILE_SPEF),,$(CHECK_TILE_SDC).$(session_mode).sdc)
 
 # Top, with the tile as its timing view
 $(CHECK_TOP)/top/%.tsv: $(CHECK_TOP)/top/inputs.hash scripts/level_timing.tcl $(session_libs)
-	$(call sta_session,fcu_top,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF),,constraints/fcu_top.$(session_mode).sdc,\
+	$(call sta_session,fcu_top,$(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF),,$(CHECK_TOP_SDC).$(session_mode).sdc,\
 	  $(CHECK_TILE_VIEWS)/fcu_tile_$(session_corner).lib)
 
 # Both levels flat, the tile's parasitics read into every instance
 $(CHECK_TOP)/flat/%.tsv: $(CHECK_TOP)/flat/inputs.hash scripts/level_timing.tcl $(session_libs)
 	$(call sta_session,fcu_top,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(CHECK_TOP_SPEF),$(CHECK_TILE_SPEF),\
-	  constraints/fcu_top.$(session_mode).sdc)
+	  $(CHECK_TOP_SDC).$(session_mode).sdc)
 
 # Netlist of an unrouted top, to exercise the scripts before the top is routed
 $(CHECKS)/top_%/def.hash: FORCE
@@ -147,7 +150,7 @@ check-flat-timing: $(FLAT_SESSIONS) $(TILE_SESSIONS) $(TOP_SESSIONS)
 # Show that flat timing fails on the tile with a hold uncertainty far over the specification's, and with the
 # scan enable held at 1 in shift mode, which leaves the enable pins untimed
 BAD_TIMING := $(CHECKS)/bad/timing
-$(BAD_TIMING)/fcu_tile.%.sdc: constraints/fcu_tile.%.sdc
+$(BAD_TIMING)/fcu_tile.%.sdc: $(CHECK_TILE_SDC).%.sdc
 	@mkdir -p $(@D)
 	{ cat $<; echo 'set_clock_uncertainty -hold 100 [get_clocks core_clk]'; \
 	  if [ $* = shift ]; then echo 'set_case_analysis 1 [get_ports scan_en]'; fi; } > $@
@@ -174,7 +177,7 @@ check-clock-tree-tile: $(TILE_SESSIONS)
 # Show that the clock check fails on the tile with 400 ps of wire in front of one register's clock pin and a
 # clock-path slew limit that no pin meets
 BAD_CLOCK := $(CHECKS)/bad/clock
-$(BAD_CLOCK)/fcu_tile.%.sdc: constraints/fcu_tile.%.sdc
+$(BAD_CLOCK)/fcu_tile.%.sdc: $(CHECK_TILE_SDC).%.sdc
 	@mkdir -p $(@D)
 	{ cat $<; \
 	  echo 'set late [lindex [all_registers -clock_pins -edge_triggered] 0]'; \

@@ -50,6 +50,10 @@ set core_target [expr {$expected_area / ($target_utilization / 100.0)}]
 set linear [expr {$outline_ratio * ($pin_band + $core_margin) - 2 * $core_margin}]
 set core_height [expr {(-$linear + sqrt($linear * $linear + 4 * $outline_ratio * $core_target)) / (2 * $outline_ratio)}]
 set core_rows [expr {int(ceil($core_height / $row_height))}]
+# A grade that keeps another's outline gives its row count
+if {[info exists fixed_core_rows]} {
+  set core_rows $fixed_core_rows
+}
 set die_height [expr {$core_rows * $row_height + $pin_band + $core_margin}]
 set die_width [expr {$outline_ratio * $die_height}]
 

@@ -144,3 +144,8 @@ set route_top_layer M6
 set route_iterations 64
 # Detailed routing starts only within this much of met timing at global route
 set route_slack_floor 10
+
+# Settings of another speed grade, whose file make names, override those above
+if {[info exists ::env(GRADE_SETUP)] && $::env(GRADE_SETUP) ne ""} {
+  source $::env(GRADE_SETUP)
+}

@@ -260,3 +260,8 @@ set route_hold_margin -0.1
 set final_hold_margin 4
 # Detailed routing starts only within this much of met timing at global route
 set route_slack_floor 10
+
+# Settings of another speed grade, whose file make names, override those above
+if {[info exists ::env(GRADE_SETUP)] && $::env(GRADE_SETUP) ne ""} {
+  source $::env(GRADE_SETUP)
+}
