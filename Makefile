@@ -47,6 +47,7 @@ endif
 -include flow/views.mk
 -include eco/eco.mk
 -include eco/checks.mk
+-include flow/fast.mk
 
 .PHONY: all ci ci-1.0 mutants mutants-1.0 synth synth-tile synth-top lint bench bench-tile bench-top bench-1.0 equiv-tile early-tile early-top \
   early-tile-1.0 early-top-1.0 FORCE
