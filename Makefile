@@ -110,14 +110,18 @@ early-tile-1.0: $$(TILE_EARLY)
 early-top-1.0: $$(TOP_EARLY)
 	signoff run signoff/fcu_top.toml --early $(TOP_EARLY) --out build/signoff/fcu_top.early
 
-# Checks of every landing, on release 1.1: the bench at both levels and the mutants on the patched RTL, the
-# tile through placement and its equivalence with the RTL, the patched tile's netlist against the patched RTL,
-# the floorplan and scan targets of both levels, and the constraints of both levels before routing. The top's
-# early run reads the ECO'd tile's views, which take the tile through the ECO. Every step runs, and the target
-# fails if any of them did.
+# Checks of every landing, on both grades. Shared: the bench at both levels and the mutants on the patched RTL,
+# which both grades build from. Release 1.1: the tile through placement and its equivalence with the RTL, the
+# patched tile's netlist against the patched RTL, the floorplan and scan targets of both levels, and the
+# constraints of both levels before routing; the top's early run reads the ECO'd tile's views, which take the
+# tile through the ECO. The 1.25 GHz grade (ci-fast) runs beside the mutants and the release 1.1 steps, its
+# output kept in build/ci-fast.log and printed at the end. Every step runs, and the target fails if any of them did.
+CI_FAST_LOG := build/ci-fast.log
 ci:
 	@failed=""; \
 	$(MAKE) -k bench || failed="$$failed bench"; \
+	mkdir -p build; \
+	{ $(MAKE) ci-fast > $(CI_FAST_LOG) 2>&1; echo $$? > $(CI_FAST_LOG).rc; } & fast=$$!; \
 	$(MAKE) mutants || failed="$$failed mutants"; \
 	$(MAKE) place-tile || failed="$$failed place-tile"; \
 	$(MAKE) equiv-tile || failed="$$failed equiv-tile"; \
@@ -129,6 +133,9 @@ ci:
 	$(MAKE) early-tile || failed="$$failed early-tile"; \
 	$(MAKE) eco-tile-views || failed="$$failed eco-tile-views"; \
 	$(MAKE) early-top || failed="$$failed early-top"; \
+	wait $$fast; \
+	echo "ci: output of ci-fast"; cat $(CI_FAST_LOG); \
+	[ "$$(cat $(CI_FAST_LOG).rc 2>/dev/null)" = 0 ] || failed="$$failed ci-fast"; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: every step passed"
 
@@ -144,14 +151,16 @@ ci-1.0: bench-1.0
 	$(MAKE) early-tile-1.0
 	$(MAKE) early-top-1.0
 
-# Release 1.1 from a clean checkout: release 1.0's layouts, the ECO on them and the reference netlists of the
-# patched RTL, the sign-off of both ECO configurations, then the own checks on the ECO'd layouts. Every step
-# after the layouts runs, and the target fails if any of them did. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Both grades from a clean checkout: the layouts of release 1.1 and of the 1.25 GHz grade side by side, the
+# sign-off of the four configurations one after the other, then the own checks of both grades side by side.
+# Release 1.1 is release 1.0's layouts, the ECO on them and the reference netlists of the patched RTL; the
+# 1.25 GHz grade is built afresh from the patched RTL (flow/fast.mk). Every step after the layouts runs, and
+# the target fails if any of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 # Keep each sign-off run on a line without a sub-make, because make -n carries out every line that names the
 # variable MAKE and would start the runs. The steps that fail are listed in a file instead.
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := build/signoff.failed
+SIGNOFF_FAILED_1.1 := build/signoff-1.1.failed
 SIGNOFF_FAILED_1.0 := build/signoff-1.0.failed
 
 # Report the steps that failed, and fail if there are any
@@ -160,18 +169,46 @@ define signoff_verdict
 	@echo "signoff: every level and check passed"
 endef
 
-.PHONY: signoff signoff-1.0
+# Own checks of release 1.1 and of the 1.25 GHz grade, each step's failure listed in the file $(1)
+define checks_1.1
+	$(MAKE) eco-checks-tile || echo eco-checks-tile >> $(1); \
+	$(MAKE) eco-checks-top || echo eco-checks-top >> $(1); \
+	$(MAKE) eco-checks || echo eco-checks >> $(1); \
+	$(MAKE) eco-checks-bad || echo eco-checks-bad >> $(1)
+endef
+define checks_fast
+	$(MAKE) fast-checks-tile || echo fast-checks-tile >> $(1); \
+	$(MAKE) fast-checks-top || echo fast-checks-top >> $(1); \
+	$(MAKE) fast-checks || echo fast-checks >> $(1); \
+	$(MAKE) fast-checks-bad || echo fast-checks-bad >> $(1)
+endef
+
+.PHONY: signoff signoff-1.1 signoff-1.0 layouts-1.1
 signoff:
-	$(MAKE) final-tile views-tile final-top
-	$(MAKE) eco-synth eco-tile eco-tile-views eco-top
+	$(MAKE) -j 2 layouts-1.1 layouts-fast
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/fcu_tile_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_TILE_RECORD) || echo fcu_tile_eco >> $(SIGNOFF_FAILED)
 	signoff run signoff/fcu_top_eco.toml -j 12 $(SIGNOFF_FLAGS) --out $(ECO_TOP_RECORD) || echo fcu_top_eco >> $(SIGNOFF_FAILED)
-	$(MAKE) eco-checks-tile || echo eco-checks-tile >> $(SIGNOFF_FAILED)
-	$(MAKE) eco-checks-top || echo eco-checks-top >> $(SIGNOFF_FAILED)
-	$(MAKE) eco-checks || echo eco-checks >> $(SIGNOFF_FAILED)
-	$(MAKE) eco-checks-bad || echo eco-checks-bad >> $(SIGNOFF_FAILED)
+	signoff run signoff/fcu_tile_fast.toml -j 8 $(SIGNOFF_FLAGS) --out $(FAST_TILE_RECORD) || echo fcu_tile_fast >> $(SIGNOFF_FAILED)
+	signoff run signoff/fcu_top_fast.toml -j 12 $(SIGNOFF_FLAGS) --out $(FAST_TOP_RECORD) || echo fcu_top_fast >> $(SIGNOFF_FAILED)
+	{ $(call checks_1.1,$(SIGNOFF_FAILED)); } > build/checks-1.1.log 2>&1 & \
+	{ $(call checks_fast,$(SIGNOFF_FAILED)); } > build/checks-fast.log 2>&1 & \
+	wait; cat build/checks-1.1.log build/checks-fast.log
 	$(call signoff_verdict,$(SIGNOFF_FAILED))
+
+# Release 1.1's layouts
+layouts-1.1: eco-sources
+	$(MAKE) final-tile views-tile final-top
+	$(MAKE) eco-synth eco-tile eco-tile-views eco-top
+
+# Release 1.1 alone
+signoff-1.1:
+	$(MAKE) layouts-1.1
+	@rm -f $(SIGNOFF_FAILED_1.1)
+	signoff run signoff/fcu_tile_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_TILE_RECORD) || echo fcu_tile_eco >> $(SIGNOFF_FAILED_1.1)
+	signoff run signoff/fcu_top_eco.toml -j 12 $(SIGNOFF_FLAGS) --out $(ECO_TOP_RECORD) || echo fcu_top_eco >> $(SIGNOFF_FAILED_1.1)
+	$(call checks_1.1,$(SIGNOFF_FAILED_1.1))
+	$(call signoff_verdict,$(SIGNOFF_FAILED_1.1))
 
 # Release 1.0 alone
 signoff-1.0:
@@ -186,13 +223,16 @@ signoff-1.0:
 	$(call signoff_verdict,$(SIGNOFF_FAILED_1.0))
 
 # Hand-off views of release 1.1 in build/views, from the ECO'd layouts and with the workload activity of the
-# patched testbench, and those of release 1.0 in build/views_1.0
+# patched testbench, those of the 1.25 GHz grade in build/views_fast (flow/fast.mk), and those of release 1.0
+# in build/views_1.0
 ECO_HANDOFF = HANDOFF=build/views HANDOFF_RUN=$(ECO)/views_work TILE_FINAL_DIR=$(ECO_TILE)/final \
   TOP_FINAL_DIR=$(ECO_TOP)/final HANDOFF_TILE_VIEWS=$(ECO_TILE_VIEWS) ACTIVITY_RTL='$(ECO_TOP_RTL)' \
   ACTIVITY_BENCH='$(ECO_BENCH)'
 
-.PHONY: views views-1.0
-views:
+.PHONY: views views-1.1 views-1.0
+views: views-1.1 views-fast
+
+views-1.1:
 	$(MAKE) eco-tile eco-tile-views eco-top
 	$(MAKE) handoff $(ECO_HANDOFF)
 
