@@ -14,7 +14,8 @@ FAST_VARS = TILE_RTL='$(ECO_TILE_RTL)' TOP_RTL='$(ECO_TOP_RTL)' \
   TILE_GRADE_SETUP=flow/fcu_tile/fast.tcl TILE_EQUIV=$(FAST_TILE)/equiv TILE_EQ_NETLIST=$(FAST_TILE)/place/fcu_tile.v \
   TOP_RESULTS=$(FAST_TOP) TOP_SYNTH=$(FAST_TOP)/synth TOP_SDC=constraints/fcu_top_fast.func.sdc \
   TOP_GRADE_SETUP=flow/fcu_top/fast.tcl TOP_TILE_VIEWS=$(FAST_TILE)/views TOP_TILE_GDS=$(FAST_TILE)/final/fcu_tile.gds \
-  CHECK_TILE_VIEWS=$(FAST_TILE)/views CHECK_TOP_DEF=$(FAST_TOP)/place/fcu_top.def
+  CHECK_TILE_VIEWS=$(FAST_TILE)/views CHECK_TOP_DEF=$(FAST_TOP)/place/fcu_top.def TILE_PICTURE_WIDTH=2400 \
+  TILE_PICTURE_UNITS=1 TOP_PICTURE_WIDTH=2400
 
 .PHONY: fast-%
 fast-%: eco-sources
@@ -172,3 +173,46 @@ $(BOUNDARY)/fast/tile.tsv: FORCE scripts/boundary_slack.tcl
 
 $(BOUNDARY)/fast/block.tsv: FORCE scripts/boundary_slack.tcl
 	$(call boundary_session,fcu_top,$(FAST_TOP)/final/fcu_top.v,$(FAST_TOP)/final/fcu_top.spef,constraints/fcu_top_fast.func.sdc,$(FAST_TILE)/views/fcu_tile_SS.lib)
+
+# Release 1.1's routed tile drawn as the grade's is, 2,400 pixels wide with its units coloured
+.PHONY: picture-tile-1.1
+picture-tile-1.1: $(ECO_TILE)/final/fcu_tile_units.png
+
+$(ECO_TILE)/final/fcu_tile_units.png: $(ECO_TILE)/final/fcu_tile.def flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ WIDTH=2400 HIGHLIGHT='$(TILE_UNITS)' \
+	  openroad -exit -no_init flow/lib/picture.tcl
+
+# Worst setup path of each group of paths named in the grade's record, at the slow corner, on release 1.1 and
+# on the grade (scripts/path_groups.tcl)
+TILE_PATH_GROUPS := {reg_to_reg reg reg} {inputs_to_reg in reg} {reg_to_outputs reg out} \
+  {tx_ready_to_tx_data port:tx_ready* u_cell_inject.g_link*.u_link.tx_data*} \
+  {fs_to_inject port:fs_* u_cell_inject.*} {inject_tx_data reg u_cell_inject.g_link*.u_link.tx_data*} \
+  {lookup_columns reg u_lookup.*} {lookup_outputs reg port:lk_rsp_*} {depth_compare reg u_depth_compare.*}
+TOP_PATH_GROUPS := {reg_to_reg reg reg} {counters reg u_station_*/u_*_counter.*} {packer reg u_packer.*} \
+  {sender reg u_sender.*} {tx_ready_feed_through port:tx_ready* u_tile_*} {inputs_to_tiles in u_tile_*} \
+  {tiles_to_outputs u_tile_* out} {tiles_to_spine u_tile_* u_station_*} {spine_to_tiles u_station_* u_tile_*}
+# $(1) design, $(2) netlist, $(3) SPEF, $(4) SDC, $(5) groups, $(6) more libraries
+define path_groups_session
+	$(call require,$(2) $(3) $(4) $(6))
+	@mkdir -p $(@D)
+	DESIGN=$(1) NETLISTS=$(2) SPEF=$(3) SDC=$(4) PATH_GROUPS='$(5)' LIBERTY='$(BOUNDARY_LIBS) $(6)' OUT=$@ \
+	  sta -no_init -no_splash -exit scripts/path_groups.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }
+	cat $@
+endef
+PATHS := build/paths
+
+.PHONY: paths-1.1 paths-fast
+paths-1.1: $(PATHS)/release_1_1/tile.tsv $(PATHS)/release_1_1/top.tsv
+paths-fast: $(PATHS)/fast/tile.tsv $(PATHS)/fast/top.tsv
+
+$(PATHS)/release_1_1/tile.tsv: FORCE scripts/path_groups.tcl
+	$(call path_groups_session,fcu_tile,$(ECO_TILE)/final/fcu_tile.v,$(ECO_TILE)/final/fcu_tile.spef,constraints/fcu_tile.func.sdc,$(TILE_PATH_GROUPS))
+
+$(PATHS)/release_1_1/top.tsv: FORCE scripts/path_groups.tcl
+	$(call path_groups_session,fcu_top,$(ECO_TOP)/final/fcu_top.v,$(ECO_TOP)/final/fcu_top.spef,constraints/fcu_top.func.sdc,$(TOP_PATH_GROUPS),$(ECO_TILE_VIEWS)/fcu_tile_SS.lib)
+
+$(PATHS)/fast/tile.tsv: FORCE scripts/path_groups.tcl
+	$(call path_groups_session,fcu_tile,$(FAST_TILE)/final/fcu_tile.v,$(FAST_TILE)/final/fcu_tile.spef,constraints/fcu_tile_fast.func.sdc,$(TILE_PATH_GROUPS))
+
+$(PATHS)/fast/top.tsv: FORCE scripts/path_groups.tcl
+	$(call path_groups_session,fcu_top,$(FAST_TOP)/final/fcu_top.v,$(FAST_TOP)/final/fcu_top.spef,constraints/fcu_top_fast.func.sdc,$(TOP_PATH_GROUPS),$(FAST_TILE)/views/fcu_tile_SS.lib)

@@ -9,6 +9,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TILE_CORNERS := SS TT FF
 # Stage whose database the views are written from: final for the hand-off, place for an early start at the top
 TILE_VIEW_STAGE ?= final
+# Width in pixels of the routed tile's picture
+TILE_PICTURE_WIDTH ?= 1200
+# 1 to colour the units in it, as in the placed tile's picture
+TILE_PICTURE_UNITS ?= 0
 
 # Run a tile stage script with its settings and keep its log beside its database
 define tile_stage
@@ -128,8 +132,8 @@ $(TILE_LAYOUT)/final/fcu_tile.def $(TILE_LAYOUT)/final/fcu_tile.v $(TILE_LAYOUT)
   $(TILE_LAYOUT)/final/fcu_tile.gds: $(TILE_LAYOUT)/final/fcu_tile.odb
 
 $(TILE_LAYOUT)/final/fcu_tile.png: $(TILE_LAYOUT)/final/fcu_tile.def flow/lib/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ WIDTH=1200 \
-	  openroad -exit -no_init flow/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$@ WIDTH=$(TILE_PICTURE_WIDTH) \
+	  $(if $(filter 1,$(TILE_PICTURE_UNITS)),HIGHLIGHT='$(TILE_UNITS)') openroad -exit -no_init flow/lib/picture.tcl
 
 # Hand-off: the views, the netlist, the parasitics and the GDS of the final database
 views-tile: abstract-tile $(TILE_LAYOUT)/final/fcu_tile.v $(TILE_LAYOUT)/final/fcu_tile.spef $(TILE_LAYOUT)/final/fcu_tile.gds

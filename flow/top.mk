@@ -9,6 +9,8 @@ TOP_TILE_GDS ?= build/fcu_tile/final/fcu_tile.gds
 OPENROAD ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOP_THREADS ?= 4
+# Width in pixels of the routed top's picture
+TOP_PICTURE_WIDTH ?= 1600
 
 # Settings of a speed grade other than the released one, sourced after setup.tcl (none for the release)
 TOP_GRADE_SETUP ?=
@@ -96,7 +98,7 @@ $(TOP_RESULTS)/place/fcu_top.png: $(TOP_RESULTS)/place/fcu_top.odb $(TOP_SCRIPTS
 	$(call top_stage,QT_QPA_PLATFORM=offscreen STAGE=place $(OPENROAD) -exit -no_init,picture.tcl)
 
 $(TOP_RESULTS)/final/fcu_top.png: $(TOP_RESULTS)/final/fcu_top.odb $(TOP_SCRIPTS)/picture.tcl
-	$(call top_stage,QT_QPA_PLATFORM=offscreen STAGE=final $(OPENROAD) -exit -no_init,picture.tcl)
+	$(call top_stage,QT_QPA_PLATFORM=offscreen STAGE=final WIDTH=$(TOP_PICTURE_WIDTH) $(OPENROAD) -exit -no_init,picture.tcl)
 
 # Copy the bump feed points of the floorplan into the top's sign-off configuration
 .PHONY: bumps-top

@@ -31,7 +31,8 @@ proc draw_layout {} {
     }
     incr colour
   }
-  save_image -width 1600 [file normalize [stage_dir $stage]/$design.png]
+  set width [expr {[info exists ::env(WIDTH)] && $::env(WIDTH) ne "" ? $::env(WIDTH) : 1600}]
+  save_image -width $width [file normalize [stage_dir $stage]/$design.png]
 }
 
 gui::show draw_layout false
