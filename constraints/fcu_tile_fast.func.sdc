@@ -59,7 +59,7 @@ set_input_delay {*}$outside -max 400 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan chains between tiles, whose hop at the block crosses up to the die's width
-set_input_delay {*}$outside -max 620 [get_ports scan_in]
+set_input_delay {*}$outside -max 600 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max 620 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

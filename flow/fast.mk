@@ -150,7 +150,7 @@ boundary_args = --edge 'rx=rx_*:$(word 1,$(1)):$(word 1,$(2))' \
 # Budgets in ps, in the order rx, tx out, tx_ready, qd, lk_req, lk_rsp, st, fs, cfg, rst_n, scan_in, scan_out
 BOUNDARY_TILE_1.1 := 440 440 440 490 390 540 500 500 500 500 500 500
 BOUNDARY_BLOCK_1.1 := 400 400 400 450 350 500
-BOUNDARY_TILE_FAST := 400 480 405 440 360 600 440 285 400 400 620 620
+BOUNDARY_TILE_FAST := 400 480 405 440 360 600 440 285 400 400 600 620
 BOUNDARY_BLOCK_FAST := 320 320 320 360 280 400
 
 .PHONY: boundary-1.1 boundary-fast

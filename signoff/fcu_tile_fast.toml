@@ -52,7 +52,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.62]
+input_ns = [0.0, 0.60]
 output_ns = [0.0, 0.62]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
