@@ -1,1 +1,8 @@
 # Block settings of the 1.25 GHz grade, sourced after setup.tcl
+
+# Repair hold after detailed routing on the extracted wires, read back as SPEF. On the estimates of the global
+# route that repair found no endpoint under its margin and padded 2,049 of them, and the final extraction then
+# read +1.0 ps of hold at FF (station scan hops whose capture clock comes 45 ps after the launch).
+set route_repair_on_extraction 1
+# Leave 6 ps, not 4, on the extracted wires, as the tile's 9 ps leaves for flat timing
+set final_hold_margin 6

@@ -47,6 +47,14 @@ puts "router violations [drt::detailed_route_num_drvs]"
 
 # Repair hold on the extracted wires, and route the changed nets again
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Timing keeps the global route's estimates until the extraction is read back as SPEF; a grade that sets
+# route_repair_on_extraction repairs on the extracted wires, the released grade on the estimates
+if {[info exists route_repair_on_extraction] && $route_repair_on_extraction} {
+  write_spef [stage_dir route]/$design.spef
+  foreach corner $corners {
+    read_spef -corner $corner [stage_dir route]/$design.spef
+  }
+}
 global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $final_hold_margin
