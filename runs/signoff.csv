@@ -33,6 +33,23 @@ fcu_tile_eco,setup_slack_ns,0.112128
 fcu_tile_eco,synth_cells,26236
 fcu_tile_eco,timed_endpoints,27363
 fcu_tile_eco,wire_length_um,249473
+fcu_tile_fast,bench_beat_to_lookup_cycles,4
+fcu_tile_fast,bench_cell_interval_cycles,8
+fcu_tile_fast,bench_depth_to_cell_cycles,16
+fcu_tile_fast,bench_lookup_cycles,2
+fcu_tile_fast,bench_rx_beats_per_cycle,128
+fcu_tile_fast,cell_area_um2,4666.81
+fcu_tile_fast,core_area_um2,7846.96
+fcu_tile_fast,die_area_um2,8120.48
+fcu_tile_fast,excepted_endpoints,0
+fcu_tile_fast,exceptions,1
+fcu_tile_fast,hold_slack_ns,0.008029
+fcu_tile_fast,period_ns,0.8
+fcu_tile_fast,power_mw,20.6951
+fcu_tile_fast,setup_slack_ns,0.011503
+fcu_tile_fast,synth_cells,25893
+fcu_tile_fast,timed_endpoints,27363
+fcu_tile_fast,wire_length_um,242060
 fcu_top,bench_beat_to_lookup_cycles,4
 fcu_top,bench_cell_interval_cycles,8
 fcu_top,bench_depth_to_cell_cycles,16
