@@ -15,7 +15,7 @@ FAST_VARS = TILE_RTL='$(ECO_TILE_RTL)' TOP_RTL='$(ECO_TOP_RTL)' \
   TOP_RESULTS=$(FAST_TOP) TOP_SYNTH=$(FAST_TOP)/synth TOP_SDC=constraints/fcu_top_fast.func.sdc \
   TOP_GRADE_SETUP=flow/fcu_top/fast.tcl TOP_TILE_VIEWS=$(FAST_TILE)/views TOP_TILE_GDS=$(FAST_TILE)/final/fcu_tile.gds \
   CHECK_TILE_VIEWS=$(FAST_TILE)/views CHECK_TOP_DEF=$(FAST_TOP)/place/fcu_top.def TILE_PICTURE_WIDTH=2400 \
-  TILE_PICTURE_UNITS=1 TOP_PICTURE_WIDTH=2400
+  TILE_PICTURE_UNITS=1 TOP_PICTURE_WIDTH=2400 TOP_TIMING_ECO=constraints/fcu_top_fast.shift.sdc
 
 .PHONY: fast-%
 fast-%: eco-sources

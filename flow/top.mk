@@ -57,8 +57,16 @@ $(TOP_RESULTS)/cts/inputs.hash: FORCE $(TOP_RESULTS)/place/fcu_top.odb
 $(TOP_RESULTS)/route/inputs.hash: FORCE $(TOP_RESULTS)/cts/fcu_top.odb
 	$(call update_stamp,$(call content_hash,$(TOP_RESULTS)/cts/fcu_top.def $(TOP_SDC) $(wildcard $(TOP_TILE_VIEWS)/fcu_tile*.lib) $(TOP_SCRIPTS)/route.tcl $(TOP_SETTINGS) $(TOP_SCRIPTS)/setup.tcl,$(PNR_VERSION)))
 
-$(TOP_RESULTS)/final/inputs.hash: FORCE $(TOP_RESULTS)/route/fcu_top.odb $(TOP_TILE_GDS)
-	$(call update_stamp,$(call content_hash,$(TOP_RESULTS)/route/fcu_top.def $(TOP_SDC) $(wildcard $(TOP_TILE_VIEWS)/fcu_tile*.lib) $(TOP_TILE_GDS) $(TOP_SCRIPTS)/final.tcl $(TOP_SETTINGS) $(TOP_SCRIPTS)/setup.tcl,$(PNR_VERSION)))
+# A grade may add a timing ECO stage between routing and the final stage: TOP_TIMING_ECO names the
+# constraints that it times (none for the released grade, whose final stage opens the routed database)
+TOP_TIMING_ECO ?=
+TOP_FINAL_FROM := $(if $(TOP_TIMING_ECO),eco,route)
+
+$(TOP_RESULTS)/eco/inputs.hash: FORCE $(TOP_RESULTS)/route/fcu_top.odb
+	$(call update_stamp,$(call content_hash,$(TOP_RESULTS)/route/fcu_top.def $(TOP_TIMING_ECO) $(wildcard $(TOP_TILE_VIEWS)/fcu_tile*.lib) $(TOP_SCRIPTS)/timing_eco.tcl flow/lib/eco.tcl $(TOP_SETTINGS) $(TOP_SCRIPTS)/setup.tcl,$(PNR_VERSION)))
+
+$(TOP_RESULTS)/final/inputs.hash: FORCE $(TOP_RESULTS)/$(TOP_FINAL_FROM)/fcu_top.odb $(TOP_TILE_GDS)
+	$(call update_stamp,$(call content_hash,$(TOP_RESULTS)/$(TOP_FINAL_FROM)/fcu_top.def $(TOP_SDC) $(wildcard $(TOP_TILE_VIEWS)/fcu_tile*.lib) $(TOP_TILE_GDS) $(TOP_SCRIPTS)/final.tcl $(TOP_SETTINGS) $(TOP_SCRIPTS)/setup.tcl,$(PNR_VERSION) $(TOP_FINAL_FROM)))
 
 # Stages
 $(TOP_RESULTS)/floorplan/fcu_top.odb: $(TOP_RESULTS)/floorplan/inputs.hash
@@ -85,8 +93,15 @@ $(TOP_RESULTS)/route/fcu_top.odb: $(TOP_RESULTS)/route/inputs.hash
 	$(call check_stage_log,$(@D)/route.log)
 
 # The final stage also writes the netlist and the parasitics and streams the GDS
+$(TOP_RESULTS)/eco/fcu_top.odb: $(TOP_RESULTS)/eco/inputs.hash
+	$(call top_stage,SDC=$(TOP_TIMING_ECO) $(PNR),timing_eco.tcl)
+	$(call check_stage_log,$(@D)/timing_eco.log)
+	grep '^eco:' $(@D)/timing_eco.log
+
+$(TOP_RESULTS)/eco/fcu_top.def: $(TOP_RESULTS)/eco/fcu_top.odb
+
 $(TOP_RESULTS)/final/fcu_top.odb: $(TOP_RESULTS)/final/inputs.hash
-	$(call top_stage,$(PNR),final.tcl)
+	$(call top_stage,FINAL_FROM=$(TOP_FINAL_FROM) $(PNR),final.tcl)
 	$(call check_stage_log,$(@D)/final.log)
 	cat $(@D)/slack.rpt $(@D)/clock.rpt $(@D)/wires.rpt
 

@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-open_top_stage route
+# Start from the routed database, or from the timing ECO stage where make names it
+open_top_stage [expr {[info exists ::env(FINAL_FROM)] && $::env(FINAL_FROM) ne "" ? $::env(FINAL_FROM) : "route"}]
 set final [stage_dir final]
 set block [ord::get_db_block]
 

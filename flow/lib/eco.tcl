@@ -414,8 +414,9 @@ proc eco_repair {endpoints} {
   }
 }
 
-# List the added cells and the released cells whose pins were wired anew, and save the routed database
-proc eco_end {} {
+# List the added cells and the released cells whose pins were wired anew, and save the routed database as the
+# given stage (route for the functional ECOs of release 1.1)
+proc eco_end {{stage route}} {
   global block released swept eco_dir report wiring
   set names {}
   set rewired {}
@@ -434,5 +435,5 @@ proc eco_end {} {
     close $listing
   }
   close $report
-  save_stage route
+  save_stage $stage
 }
