@@ -15,7 +15,8 @@ FAST_VARS = TILE_RTL='$(ECO_TILE_RTL)' TOP_RTL='$(ECO_TOP_RTL)' \
   TOP_RESULTS=$(FAST_TOP) TOP_SYNTH=$(FAST_TOP)/synth TOP_SDC=constraints/fcu_top_fast.func.sdc \
   TOP_GRADE_SETUP=flow/fcu_top/fast.tcl TOP_TILE_VIEWS=$(FAST_TILE)/views TOP_TILE_GDS=$(FAST_TILE)/final/fcu_tile.gds \
   CHECK_TILE_VIEWS=$(FAST_TILE)/views CHECK_TOP_DEF=$(FAST_TOP)/place/fcu_top.def TILE_PICTURE_WIDTH=2400 \
-  TILE_PICTURE_UNITS=1 TOP_PICTURE_WIDTH=2400 TOP_TIMING_ECO=constraints/fcu_top_fast.shift.sdc
+  TILE_PICTURE_UNITS=1 TOP_PICTURE_WIDTH=2400 TOP_TIMING_ECO=constraints/fcu_top_fast.shift.sdc \
+  TOP_GRADE_FILES=flow/fcu_top/fast_west_pins.tcl
 
 .PHONY: fast-%
 fast-%: eco-sources
@@ -216,3 +217,9 @@ $(PATHS)/fast/tile.tsv: FORCE scripts/path_groups.tcl
 
 $(PATHS)/fast/top.tsv: FORCE scripts/path_groups.tcl
 	$(call path_groups_session,fcu_top,$(FAST_TOP)/final/fcu_top.v,$(FAST_TOP)/final/fcu_top.spef,constraints/fcu_top_fast.func.sdc,$(TOP_PATH_GROUPS),$(FAST_TILE)/views/fcu_tile_SS.lib)
+
+# Release 1.1's west-edge pins of the block, which the grade's floorplan places as they are: regenerate the
+# committed file from release 1.1's final block DEF
+.PHONY: west-pins
+west-pins: $(ECO_TOP)/final/fcu_top.def
+	python3 scripts/west_pins.py $< flow/fcu_top/fast_west_pins.tcl

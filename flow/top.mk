@@ -14,7 +14,9 @@ TOP_PICTURE_WIDTH ?= 1600
 
 # Settings of a speed grade other than the released one, sourced after setup.tcl (none for the release)
 TOP_GRADE_SETUP ?=
-TOP_SETTINGS := flow/lib/platform.tcl flow/lib/stage.tcl $(TOP_GRADE_SETUP)
+# Files that the grade's settings read, hashed with them
+TOP_GRADE_FILES ?=
+TOP_SETTINGS := flow/lib/platform.tcl flow/lib/stage.tcl $(TOP_GRADE_SETUP) $(TOP_GRADE_FILES)
 TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(TOP_RESULTS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
   TILE_VIEWS=$(TOP_TILE_VIEWS) TILE_GDS=$(TOP_TILE_GDS) THREADS=$(TOP_THREADS) GRADE_SETUP=$(TOP_GRADE_SETUP)
 

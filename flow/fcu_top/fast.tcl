@@ -1,5 +1,9 @@
 # Block settings of the 1.25 GHz grade, sourced after setup.tcl
 
+# Keep release 1.1's west-edge pins: placed by the netlist, they moved with the grade's own synthesis (88 of
+# them in the first sign-off's frozen check)
+set west_pins flow/fcu_top/fast_west_pins.tcl
+
 # Repair hold after detailed routing on the extracted wires, read back as SPEF. On the estimates of the global
 # route that repair found no endpoint under its margin and padded 2,049 of them, and the final extraction then
 # read +1.0 ps of hold at FF (station scan hops whose capture clock comes 45 ps after the launch).

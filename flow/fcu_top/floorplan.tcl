@@ -135,10 +135,29 @@ set right [[[dict get $tiles 2] getBBox] xMin]
 set clock_x [microns [expr {($left + $right) / 2}]]
 place_pin -pin_name core_clk -layer $clock_layer -location [list $clock_x $die_height] -force_to_die_boundary
 
-# Put the register port, resets and scan ports on the west edge at the spine
-place_pins -hor_layers $west_layers -ver_layers M5 \
-  -exclude top:* -exclude bottom:* -exclude right:* \
-  -exclude left:0-[format %.3f $spine_bottom] -exclude left:[format %.3f $spine_top]-[format %.3f $die_height]
+# Put the register port, resets and scan ports on the west edge at the spine, or, for a grade that keeps
+# another's abstract, where that grade has them (west_pins names the file of place_pin commands)
+if {[info exists west_pins]} {
+  # Draw a pin's rectangle, given in the units of the file's DEF, as it is
+  proc west_pin {name layer x0 y0 x1 y1} {
+    global block west_pin_units
+    set tech [[ord::get_db] getTech]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "west pin $name is no port of the block"
+    }
+    set scale [expr {double([$block getDbUnitsPerMicron]) / $west_pin_units}]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+      expr {int(round($value * $scale))}}]
+    $bpin setPlacementStatus PLACED
+  }
+  source $west_pins
+} else {
+  place_pins -hor_layers $west_layers -ver_layers M5 \
+    -exclude top:* -exclude bottom:* -exclude right:* \
+    -exclude left:0-[format %.3f $spine_bottom] -exclude left:[format %.3f $spine_top]-[format %.3f $die_height]
+}
 
 # Swap plain flops for scan flops, scan enable on SE and SI left for stitching
 set db [ord::get_db]
