@@ -10,3 +10,8 @@ set west_pins flow/fcu_top/fast_west_pins.tcl
 set route_repair_on_extraction 1
 # Leave 6 ps, not 4, on the extracted wires, as the tile's 9 ps leaves for flat timing
 set final_hold_margin 6
+
+# Keep every synchronizer stage that feeds another stage off a chain's end, not only the first: with the
+# grade's placement chain 5 ended on u_core_reset_sync.stage[1], the middle one of three, which the sign-off's
+# crossings check fails (a stage may feed only the next)
+set sync_first_stage {sync.*stage\W*[01]\W}
