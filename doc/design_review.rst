@@ -12,7 +12,8 @@ made the same way and by reading alone. R14 to R19 come from a reading of
 the signed-off design as it would be handed off, after RTL freeze. E1 to E5
 are the review of the change request for release 1.1 (link fault exclusion),
 read against the requirements and the released interface, specification and
-RTL that it touches. The fixes are part of the Champagne-FCU specification and
+RTL that it touches. F1 and F2 are the review of the change request for the
+1.25 GHz grade (release 1.2), read against release 1.1's figures. The fixes are part of the Champagne-FCU specification and
 the Champagne-FCU interface.
 
 .. Run names, defined once
@@ -279,6 +280,36 @@ Findings
        peer has broadcast disabled then stays excluded after a framing
        error, which the interface states.
      - |faults|, a type 2 cell sent to a faulty link, which stays excluded
+   * - F1
+     - Release 1.1 times ``tx_ready`` to the transmit data at +129 ps in the
+       tile against 440 ps, and the same feed-through at +93 ps in the block
+       against 400 ps, so the block's port buffer, wire and reference offset
+       cost 76 ps, not the 40 ps that the tile's constraints assumed. A tile
+       built to 320 + 40 = 360 ps at 0.8 ns passes alone at about +9 ps
+       while the block misses by about 27 ps on the 128 feed-throughs, and
+       with frozen pins the miss shows only once the tile's views reach the
+       top.
+     - medium
+     - The 1.25 GHz tile holds each outer-edge interface tighter than the
+       block's budget by the boundary cost measured on release 1.1 for that
+       interface, rounded up to the next 5 ps (80 to 85 ps in, 160 and
+       200 ps out; specification, section 1.25 GHz grade).
+     - sign-off of the 1.25 GHz block with the grade's tile views
+       (``signoff/fcu_top_fast.toml``), the flat timing script on the
+       grade's layouts in both modes (``make fast-checks``), and the
+       boundary cost measured again on the grade's layouts
+   * - F2
+     - The top grid reads 1.306% at 153.3 mW. At 1.25 GHz the clock alone
+       makes about 1.63% against 1.8%, so a netlist that spends 10% more
+       energy a cycle fails with the grid plan and both abstracts frozen,
+       while the per-instance requirement would still read about 2.6% of
+       3% and the tile alone about 0.3% of 0.6%.
+     - low
+     - The grade's limits split the 2.4% at the workload as 0.4% for the
+       tile and 2.0% for the top's grid.
+     - the ``ir`` check of both levels' sign-off of the grade, and the
+       per-instance IR script at 1.25 times the grade's workload power
+       (``make fast-checks``)
 
 Not taken as faults
 -------------------

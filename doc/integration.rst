@@ -424,3 +424,98 @@ The chains of release 1.1:
 
 The tile holds 5,143 scan flops and the block 44,857. Loading the longest
 chain takes 2,804 cycles, 28.0 us at 100 MHz.
+
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade of both levels is built afresh from the release 1.1 RTL at
+a 0.8 ns core clock (specification, section 1.25 GHz grade). It is the same
+function, cycle for cycle, and takes the same place in the chip floorplan:
+outline, pins and pin order of both levels are release 1.1's. ``make
+views-fast`` writes its views under ``build/views_fast/`` by the same rules as
+``make views``, from the grade's final databases, with the workload activity
+run at 0.8 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.1
+   * - ``fcu_tile.lef``
+     - the same, byte for byte
+   * - ``fcu_top.lef``
+     - the same, byte for byte
+   * - every other view of both levels: GDS, netlists, SPEF, Liberty of each
+       corner, SDC of each mode, scan chain lists
+     - new: the grade's own layouts, clock trees and timing. The chains have
+       release 1.1's lengths (322 and 321 flops a tile chain; 2,804, 2,795
+       and 74 in the block).
+   * - ``fcu_top.workload.saif``
+     - the workload of the release 1.1 testbench at a 0.8 ns cycle
+   * - ``fcu_tile.ir_vdd.png``, ``.ir_vss.png``, ``fcu_top.ir_vdd.png``,
+       ``.ir_vss.png``
+     - IR maps of each level and rail from the grade's sign-off runs, red at
+       the grade's limits (0.4% for the tile, 2.0% for the block's grid)
+
+Neighbour slices closed at 1.25 GHz meet the block's budgets at its pins,
+each the same share of the 0.8 ns cycle as at 1.0 ns, counted from the block's
+reference register as the SDC views name it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget at 0.8 ns
+   * - ``rx_valid``, ``rx_sop``, ``rx_data`` (input)
+     - 320 ps
+   * - ``tx_valid``, ``tx_sop``, ``tx_data`` (output), ``tx_ready`` (input)
+     - 320 ps
+   * - ``qd_depth`` (input)
+     - 360 ps
+   * - ``lk_req_valid``, ``lk_req_group``, ``lk_req_prio`` (input)
+     - 280 ps
+   * - ``lk_rsp_valid``, ``lk_rsp_mask`` (output)
+     - 400 ps
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 400 ps
+   * - register port, ``scan_in[16]``, ``scan_out[16]`` (``reg_clk``)
+     - 2.0 ns, as in release 1.1
+
+The SDC views of the grade name the block's reference register
+``u_station_0/read_part[22]``, which ``core_clk`` reaches at 362.8 ps (SS),
+279.5 ps (TT) and 231.7 ps (FF), and ``u_reg_port.reg_rdata[10]`` for
+``reg_clk`` (53.5, 39.2 and 31.1 ps). The clock limits are those of release
+1.1 in absolute time: the grade's block reaches the tile clock pins at 187.4
+to 190.9 ps and its registers within 383.5 ps at SS, with 58.0 ps of skew
+flat (own checks, ``make fast-checks``).
+
+Power rises with the clock. At the workload, run at 0.8 ns and timed at TT,
+the block takes 187.95 mW (each tile 20.70 mW), against 153.3 mW for
+release 1.1 at 1.0 GHz (whole sign-off runs of both grade configurations).
+The static drop at that power, every feed point at the nominal supply:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Inside the tile, alone
+     - 0.267% (1.87 mV)
+     - 0.19% (1.30 mV)
+     - 0.4%
+     - tile whole run, 1.25 GHz grade
+   * - Top grid
+     - 1.60% (11.22 mV)
+     - 1.57% (11.0 mV)
+     - 2.0%
+     - block whole run, 1.25 GHz grade
+   * - Block at each tile instance, at 1.25 times the power
+     - 1.99% to 2.34%
+     - 1.15% to 1.98%
+     - 3.0%
+     - own checks (``make fast-checks``), 1.25 GHz grade
+
+The IR maps of the grade are among its views (``make views-fast``).

@@ -10,8 +10,16 @@ register. Where release 1.0 behaved differently, the text says so. The block
 size parameter is ``NUM_GROUPS`` in the package ``fcu_pkg`` (the number of
 destination groups).
 
-All times are in cycles of ``core_clk`` (1.0 ns) unless a ``reg_clk`` cycle is
-named. An edge means a rising edge of the clock concerned. A value "sampled at
+Release 1.2 adds a 1.25 GHz grade of both levels beside the 1.0 GHz grade of
+release 1.1. The grade is the same function, cycle for cycle: it is built from
+the release 1.1 RTL unchanged, its ports, registers, reset lengths and every
+latency and figure given here in cycles are those of release 1.1, and only the
+``core_clk`` period (0.8 ns) and the outer-edge budgets that follow from it
+differ (Champagne-FCU specification, section 1.25 GHz grade). ``reg_clk``
+stays at 250 MHz.
+
+All times are in cycles of ``core_clk`` (1.0 ns, or 0.8 ns in the 1.25 GHz
+grade) unless a ``reg_clk`` cycle is named. An edge means a rising edge of the clock concerned. A value "sampled at
 edge e" was presented on the port in the cycle that ends at edge e.
 
 Clocks and resets
@@ -25,8 +33,8 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Core clock, 1.0 GHz. Every port below except the register port is
-       synchronous to it.
+     - Core clock, 1.0 GHz (1.25 GHz in the 1.25 GHz grade). Every port
+       below except the register port is synchronous to it.
    * - ``rst_n``
      - in
      - Core reset, active low, asynchronous at the block. It is synchronized

@@ -531,3 +531,145 @@ Kept as released            ports, pins, pin order,       the same, clock tree
 
 Every other limit of this specification must hold on the ECO'd layouts as it
 does on release 1.0, and the tile's and the block's LEF stay as released.
+
+1.25 GHz grade
+--------------
+
+Release 1.2 adds a faster grade of both levels, built afresh at a 0.8 ns core
+clock from the release 1.1 RTL, beside the 1.0 GHz grade, which stays release
+1.1 as built. The function, the ports, every latency in cycles and the
+abstract of both levels (outline, pins, pin order) are those of release 1.1,
+so the chip floorplan takes either grade in the same place. Floorplan,
+placement, clock trees, Vt use and the tile-to-top budgets are built again
+for the new clock. Everything this section does not name is as above.
+
+Clocks
+~~~~~~
+
+============  ==========  ==================================================
+Clock         Scan shift  Functional mode
+============  ==========  ==================================================
+``core_clk``  100 MHz     1.25 GHz (0.8 ns), all ports except the register
+                          port
+``reg_clk``   100 MHz     250 MHz, asynchronous to ``core_clk``, register
+                          port only (top)
+============  ==========  ==================================================
+
+Uncertainty (30 ps setup, 8 ps hold), the 5% derates, the corners and the
+scan shift with every port at 30% of its period are unchanged. The bounds on
+the asynchronous resets and on the register port's crossings are one core
+period, so they become 800 ps in both modes.
+
+Outer-edge budgets
+~~~~~~~~~~~~~~~~~~
+
+The link-layer and queue-manager slices keep the same share of the cycle at
+their boundary with the block, so every outer-edge budget of the block scales
+with the period. The register port keeps its 2.0 ns budgets at 250 MHz.
+
+The tile's own constraints hold each outer-edge interface tighter than the
+block's budget by what the block's port buffer, its wire to the tile pin and
+the offset between the two levels' timing references cost on that
+interface. Release 1.0 assumed 40 ps for all of them. The cost is measured on
+release 1.1's final layouts as the difference between the tile's setup slack
+alone and the block's with the tile's view, on the same tile pin, plus the
+40 ps that release 1.1's tile constraints already held (``make boundary-1.1``,
+``scripts/boundary_budgets.py``). The worst pin of each interface gives its
+cost, rounded up to the next 5 ps for the tile's budget.
+
+==============  =============  ===============  =============  ===============
+Interface       Block budget   Cost, release    Tile budget    Cost, 1.25 GHz
+                               1.1 (worst pin)                 layouts
+==============  =============  ===============  =============  ===============
+``rx_*`` in     320 ps         74.8 ps          400 ps         73.5 ps
+``tx_*`` out    320 ps         156.1 ps         480 ps         6.7 ps
+``tx_ready`` in 320 ps         81.8 ps          405 ps         83.4 ps
+``qd_depth`` in 360 ps         74.5 ps          440 ps         72.6 ps
+``lk_req_*`` in 280 ps         74.3 ps          360 ps         71.6 ps
+``lk_rsp_*``    400 ps         194.8 ps         600 ps         4.5 ps
+out
+==============  =============  ===============  =============  ===============
+
+The inputs cost 74 to 82 ps on release 1.1, the outputs 156 and 195 ps. The
+last column is the same measurement on the grade's final layouts
+(``make boundary-fast``). Every interface costs less there than the tile's
+budget holds, so the block meets its budget wherever the tile meets its own.
+``tx_ready`` comes nearest, at 83.4 ps of the 85 ps held. The outputs cost far
+less on the grade's block than on release 1.1, and the inputs the same; the
+two blocks' output paths were not compared pin by pin, so the cause is not
+known.
+``tx_ready`` is the one outer input that feeds logic before a register; its
+405 ps leave 365 ps of the 0.8 ns cycle, less the 30 ps uncertainty, for the
+enable, read position and start decision.
+
+Tile-to-top budgets
+~~~~~~~~~~~~~~~~~~~
+
+Every spine path is registered on both sides of the tile boundary, so its
+budget only divides one cycle between the tile and the top. On release 1.1
+each side's time is read from the same measurement: the tile's side is the
+cycle less uncertainty, budget and the tile's worst slack, and the top's side
+is the budget plus the tile's slack less the block's, worst pin of each
+interface. For 0.8 ns the spare of the 770 ps is split about equally between
+the two sides, and the budgets for the configuration and the reset, whose
+spare is large, are kept at half the cycle. The scan hop between two tiles
+runs up to the width of the die in functional mode too. The two scan budgets
+leave a tile 170 ps from ``scan_in`` to its first register and 150 ps from
+its last register to ``scan_out``, and the block's hop 450 ps (600 + 620 -
+770), against about 470 ps of hop on release 1.1 and 446 ps on the first
+routed block of this grade. On the grade's final layouts the top's side of
+``scan_in`` is 558.8 ps and of ``scan_out`` 534.8 ps (``make boundary-fast``).
+
+=============  ===========  ===========  ===========  ===========  =========
+Interface      1.0 GHz      Tile side,   Top side,    Spare at     0.8 ns
+               budget       release 1.1  release 1.1  0.8 ns       budget
+=============  ===========  ===========  ===========  ===========  =========
+``st_*`` out   500 ps       180 ps       272 ps       318 ps       440 ps
+``fs_*`` in    500 ps       359 ps       162 ps       249 ps       285 ps
+``cfg_*`` in   500 ps       177 ps       191 ps       402 ps       400 ps
+``rst_n`` in   500 ps       141 ps       168 ps       461 ps       400 ps
+``scan_in``    500 ps       168 ps       640 ps (1)   see text     600 ps
+``scan_out``   500 ps       163 ps       632 ps (1)   see text     620 ps
+=============  ===========  ===========  ===========  ===========  =========
+
+(1) The top's side of a scan port holds the hop and the far tile's side of
+it, about 470 ps of hop on release 1.1.
+
+``fs_sop`` to the inject slot gates is the longest of the tile's spine paths
+(359 ps), so the split favours the tile there. The block's scan ports keep
+40% of the cycle (400 ps) like the other outer-edge ports.
+
+Clock insertion, skew and Vt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock limits stay in absolute time, because the spine is balanced with
+the neighbour slices: at most 350 ps from the tile clock pin, 595 ps from the
+block clock pin, 80 ps of skew within a tile and 100 ps across the block.
+SLVT may make up at most 32% of the cells at each level; the timing-driven
+build uses it only where a path needs it.
+
+Power and IR
+~~~~~~~~~~~~
+
+Power rises with the clock, and there is no power target; the power at the
+workload, run at a 0.8 ns cycle, is reported for both grades. The grid plan
+and both abstracts are kept, so the static drop of the top's grid rises with
+the power and cannot be bought back by grid work. The 2.4% of static drop at
+the workload power is therefore split 0.4% for the tile and 2.0% for the top's
+grid in this grade (review finding F2), and the 3% at 1.25 times the power
+still holds at every tile instance.
+
+========  ==================================================================
+Per rail  Share of the static IR drop at power-virus power, 1.25 GHz grade
+========  ==================================================================
+0.4%      Inside a tile
+2.0%      Top grid, from the bumps to the tile supply pins
+2.4%      Block
+========  ==================================================================
+
+RTL changes
+~~~~~~~~~~~
+
+An RTL change is taken only where a report shows that implementation cannot
+close a path. None was needed: both levels closed at 0.8 ns from the release
+1.1 RTL as it is.
