@@ -384,3 +384,102 @@ of each run that decided something.
      - n/a
      - n/a
      - release_1_1.rst
+   * - 1.25 GHz tile, trial constraints (76 ps on every outer edge, 400 ps on the spine), not committed
+     - uncommitted (before a7fe349)
+     - tile
+     - routed, flow timing
+     - +29.7 ps (flow)
+     - 0
+     - +7.4 ps (flow)
+     - 0
+     - n/a
+     - 0.7% SLVT
+     - fast_grade.rst
+   * - 1.25 GHz tile, measured budgets, whole sign-off ``--record``
+     - 5a41dea
+     - tile
+     - routed, SIGNOFF PASS
+     - +2.0 ps
+     - 0
+     - +6.1 ps
+     - 0
+     - 0
+     - 4,650.7 um2 of cells
+     - fast_grade.rst
+   * - 1.25 GHz block on that tile, 8 threads by hand; own checks
+     - 1a12454
+     - top
+     - routed, flow timing; own checks pass, flat hold +1.2 ps
+     - +32.6 ps (flow)
+     - 0
+     - +4.7 ps (flow)
+     - 0
+     - n/a
+     - n/a
+     - fast_grade.rst
+   * - 1.25 GHz tile, hold repaired to 9 ps, ``scan_in`` at 600 ps, whole sign-off ``--record``
+     - 8c5db0f
+     - tile
+     - routed, SIGNOFF PASS
+     - +11.5 ps
+     - 0
+     - +8.0 ps
+     - 0
+     - 0
+     - 4,666.8 um2 of cells, 32,100 placed
+     - fast_grade.rst
+   * - 1.25 GHz block, hold repaired on the extraction, whole sign-off (stopped)
+     - bb8e372
+     - top
+     - routed; ``slack`` FAIL (shift hold -1.0 ps at FF, ``scan_en`` into a ``reg_clk`` register), ``frozen`` FAIL (88 west pins)
+     - +12.0 ps (flow)
+     - 0
+     - -1.0 ps (shift)
+     - 0
+     - n/a
+     - n/a
+     - fast_grade.rst
+   * - 1.25 GHz block, timing ECO stage and release 1.1's west pins, whole sign-off (stopped)
+     - b3510b7
+     - top
+     - routed; ``frozen`` PASS, ``crossings`` FAIL (chain 5 ends on a synchronizer's middle stage)
+     - +24.8 ps (flow)
+     - 0
+     - +6.5 ps (flow)
+     - 0
+     - n/a
+     - n/a
+     - fast_grade.rst
+   * - 1.25 GHz block, whole sign-off ``--record``
+     - 625271e
+     - top
+     - routed, timing ECO stage (1 delay cell), SIGNOFF PASS
+     - +33.8 ps
+     - 0
+     - +4.3 ps
+     - 0
+     - 0
+     - 4,256.2 um2 of cells, 35,267 placed; 222,262 in all levels
+     - fast_grade.rst
+   * - 1.25 GHz grade: own checks, ``make views-fast``
+     - 625271e
+     - both
+     - all own checks pass, every bad case fails; 27 views, LEFs equal to release 1.1's
+     - +35.5 ps flat
+     - 0
+     - +6.1 ps flat, +1.9 ps flat scan enable in shift
+     - 0
+     - 0
+     - n/a
+     - fast_grade.rst
+   * - CI from a clean clone, both grades
+     - 8f0eee8
+     - both
+     - make ci passed in 31 min 44 s, beside the block's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fast_grade.rst

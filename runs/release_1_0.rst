@@ -166,7 +166,9 @@ replay compared 21,610 core cycles of the workload with the RTL's outputs with
 no mismatch and wrote the SAIF over 0 to 21,658 ns. The layout pictures in
 ``runs/pictures/`` (``fcu_top_routed.png``, ``fcu_tile_routed.png``) and the
 IR maps of the tile and the final top grid were drawn from this build's
-``--release`` runs.
+``--release`` runs. ``fcu_tile_routed.png`` was later drawn again, 2,400
+pixels wide with the units coloured, from release 1.1's routed tile
+(``make picture-tile-1.1``), which keeps every cell of release 1.0 in place.
 
 Each hand-off SDC of the block was read into OpenSTA alone, after the kit's
 SS Liberty, the tile's SS view and the block's netlist, the two modes in turn

@@ -86,3 +86,21 @@ fcu_top_eco,setup_slack_ns,0.092912
 fcu_top_eco,synth_cells,15114
 fcu_top_eco,timed_endpoints,49361
 fcu_top_eco,wire_length_um,337785
+fcu_top_fast,bench_beat_to_lookup_cycles,4
+fcu_top_fast,bench_cell_interval_cycles,8
+fcu_top_fast,bench_depth_to_cell_cycles,16
+fcu_top_fast,bench_lookup_cycles,2
+fcu_top_fast,bench_rx_beats_per_cycle,128
+fcu_top_fast,cell_area_um2,4256.16
+fcu_top_fast,core_area_um2,83640.2
+fcu_top_fast,die_area_um2,84402.1
+fcu_top_fast,excepted_endpoints,11491
+fcu_top_fast,exceptions,19
+fcu_top_fast,hold_slack_ns,0.004322
+fcu_top_fast,max_delays_ns,10.8
+fcu_top_fast,period_ns,0.8
+fcu_top_fast,power_mw,187.95
+fcu_top_fast,setup_slack_ns,0.033807
+fcu_top_fast,synth_cells,15263
+fcu_top_fast,timed_endpoints,49361
+fcu_top_fast,wire_length_um,344753

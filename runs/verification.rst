@@ -387,3 +387,49 @@ the flag (first at edge 2339, the failed check on a clear link), beat 7 of a
 type 2 cell clearing it (edge 1243), the flag acting one edge early (edge 839,
 the first set) and the flag kept through a core reset (edge 4842, after the
 reset).
+
+The 1.25 GHz grade
+------------------
+
+The grade is built from the release 1.1 RTL and bench as they are, so the
+bench, coverage and mutant results above stand for its RTL. Its whole sign-off
+runs repeat them at the grade's 0.8 ns core clock (the bench takes the period
+as ``+period_ns``) and add the gate-level runs on the grade's own netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Tile (``signoff/fcu_tile_fast.toml``)
+     - Block (``signoff/fcu_top_fast.toml``)
+   * - bench: 12 runs at 0.8 ns, figures 8, 128, 16, 4, 2
+     - PASS (15 items)
+     - PASS (16 items)
+   * - coverage: lines and branches
+     - PASS, 100% and 100%
+     - PASS
+   * - mutants: 30 drawn and 20 in control logic
+     - PASS, 100% and 95%
+     - PASS; survivors 5 (``fcu_cell_inject.sv`` line 38, ``stored != 4'd8``
+       stuck at 1) and 16 (bit 18 of a drop counter's reset value stuck at
+       0), as in release 1.1
+   * - gatesim: every run on the synthesized and the final netlist, from
+       random starts and from all ones
+     - PASS (24 items)
+     - PASS (24 items)
+
+The own gate-level checks ran on the grade's final netlists
+(``make fast-checks-tile fast-checks-top``): every tile chain (322 and 321
+flops) and every block chain (2,804, 2,795 and 74 flops) shifts as loaded, and
+no control output of either level is unknown after reset. The placed tile
+netlist is proved equal to the release 1.1 RTL (``make fast-equiv-tile``,
+verdict EQUIVALENT). The sign-off's own rtl check of the tile passes with 4 of
+16,117 compare points (bits of two event counters) resting on 20,000 random
+cycles rather than a proof, as it reports.
+
+Weaknesses of the grade, besides those above: the thinnest margins are the
+flat hold of the scan enable in shift mode at FF, +1.9 ps into
+``u_station_0/status_data[11]`` (+9.9 ps at the block with the tiles as
+views), and the tile's setup on ``scan_in`` and ``tx_ready`` (+10.8 and
++20.5 ps in ``make paths-fast``). The timing ECO stage of the block times
+the block with the tiles as views, so it does not see the flat reading.
