@@ -407,7 +407,7 @@ of each run that decided something.
      - 4,650.7 um2 of cells
      - fast_grade.rst
    * - 1.25 GHz block on that tile, 8 threads by hand; own checks
-     - 1a12454
+     - 5a41dea
      - top
      - routed, flow timing; own checks pass, flat hold +1.2 ps
      - +32.6 ps (flow)

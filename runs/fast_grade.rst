@@ -115,8 +115,8 @@ Attempts
    measurement above then set.
 
 2. Tile with the measured budgets (commit 5a41dea). Global placement -22.4 ps
-   (the scan outputs, whose chains are stitched after global placement, and
-   ``lk_rsp_*`` at their new 600 ps); after the tree +4.3 ps; global route
+   with ideal clocks, before the tree and the repair that follow it; after the
+   tree +4.3 ps; global route
    +5.2 ps, hold +5.9 ps; flow after routing +1.3 ps, hold +5.9 ps. Sign-off:
    SIGNOFF PASS at +2.0 ps and hold +6.1 ps (28 checks, with ``--record``;
    a first whole run without ``--record`` failed only ``record``, as the grade
@@ -144,7 +144,8 @@ Attempts
    450 ps that 600 + 620 - 770 leave). A trial at 6 threads read +19.3 ps and
    hold +6.3 ps, and flat hold +3.6 ps with attempt 2's block. Built by make
    at 8 threads: synthesis +80.1 ps estimated; global placement -22.4 ps
-   (``scan_out[5]``); after the tree +11.0 ps, hold +9.0 ps; global route
+   (``scan_out[5]``, whose chain is stitched after global placement, so its
+   last flop can lie far from the pin); after the tree +11.0 ps, hold +9.0 ps; global route
    +8.9 ps, hold +9.1 ps; flow after routing +9.3 ps, hold +8.3 ps. Sign-off
    (whole, ``--record``): SIGNOFF PASS, 28 checks, setup +11.5 ps, hold
    +8.0 ps (``runs/fcu_tile_fast_signoff.txt``).
