@@ -483,3 +483,14 @@ of each run that decided something.
      - n/a
      - n/a
      - fast_grade.rst
+   * - CI from a clean clone, both grades, mutants beside the layout steps
+     - 52cdde7
+     - both
+     - make ci passed in 25 min 27 s, alone (28 min 49 s at 9fc7813 with the mutants in line)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fast_grade.rst

@@ -295,9 +295,11 @@ core cycles of the workload at 0.8 ns with no mismatch, over 0 to 17,401.6 ns.
 Both LEF views equal release 1.1's byte for byte (the block's compared with
 release 1.1's LEF written by the same rule).
 
-``make ci`` from a clean clone of commit 8f0eee8 with an empty ``HOME``, beside
-the block's sign-off, passed in 31 minutes 44 seconds, both grades' steps
-included.
+``make ci`` from clean clones with an empty ``HOME``, both grades' steps
+included, passed every time: at commit 8f0eee8 beside the block's sign-off in
+31 minutes 44 seconds; at commit 9fc7813, alone, in 28 minutes 49 seconds; and
+at commit 52cdde7, which runs the mutants beside the layout steps instead of
+before them, alone, in 25 minutes 27 seconds, still over the aim of 20.
 
 
 Paths after
