@@ -157,7 +157,8 @@ ci-1.0: bench-1.0
 	$(MAKE) early-top-1.0
 
 # Both grades from a clean checkout: the layouts of release 1.1 and of the 1.25 GHz grade side by side, the
-# sign-off of the four configurations one after the other, then the own checks of both grades side by side.
+# sign-off of the four configurations one after the other, release 1.1's own checks beside the grade's two
+# sign-offs (they read release 1.1's sign-off runs, which are done by then), and the grade's own checks last.
 # Release 1.1 is release 1.0's layouts, the ECO on them and the reference netlists of the patched RTL; the
 # 1.25 GHz grade is built afresh from the patched RTL (flow/fast.mk). Every step after the layouts runs, and
 # the target fails if any of them did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -194,12 +195,18 @@ signoff:
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/fcu_tile_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_TILE_RECORD) || echo fcu_tile_eco >> $(SIGNOFF_FAILED)
 	signoff run signoff/fcu_top_eco.toml -j 12 $(SIGNOFF_FLAGS) --out $(ECO_TOP_RECORD) || echo fcu_top_eco >> $(SIGNOFF_FAILED)
+	$(MAKE) -j 2 signoff-runs-fast signoff-checks-1.1
+	{ $(call checks_fast,$(SIGNOFF_FAILED)); } > build/checks-fast.log 2>&1; cat build/checks-1.1.log build/checks-fast.log || true
+	$(call signoff_verdict,$(SIGNOFF_FAILED))
+
+# Steps of make signoff: the grade's two sign-offs in turn, and release 1.1's own checks beside them
+.PHONY: signoff-runs-fast signoff-checks-1.1
+signoff-runs-fast:
 	signoff run signoff/fcu_tile_fast.toml -j 8 $(SIGNOFF_FLAGS) --out $(FAST_TILE_RECORD) || echo fcu_tile_fast >> $(SIGNOFF_FAILED)
 	signoff run signoff/fcu_top_fast.toml -j 12 $(SIGNOFF_FLAGS) --out $(FAST_TOP_RECORD) || echo fcu_top_fast >> $(SIGNOFF_FAILED)
-	{ $(call checks_1.1,$(SIGNOFF_FAILED)); } > build/checks-1.1.log 2>&1 & \
-	{ $(call checks_fast,$(SIGNOFF_FAILED)); } > build/checks-fast.log 2>&1 & \
-	wait; cat build/checks-1.1.log build/checks-fast.log
-	$(call signoff_verdict,$(SIGNOFF_FAILED))
+
+signoff-checks-1.1:
+	{ $(call checks_1.1,$(SIGNOFF_FAILED)); } > build/checks-1.1.log 2>&1
 
 # Release 1.1's layouts
 layouts-1.1: eco-sources
