@@ -114,17 +114,19 @@ early-top-1.0: $$(TOP_EARLY)
 # which both grades build from. Release 1.1: the tile through placement and its equivalence with the RTL, the
 # patched tile's netlist against the patched RTL, the floorplan and scan targets of both levels, and the
 # constraints of both levels before routing; the top's early run reads the ECO'd tile's views, which take the
-# tile through the ECO. The mutants and the 1.25 GHz grade (ci-fast) run beside the release 1.1 steps, their
-# output kept in build/ci-mutants.log and build/ci-fast.log and printed at the end. Every step runs, and the
-# target fails if any of them did.
+# tile through the ECO. Once the patched sources are written, three streams run side by side: the release 1.1
+# steps, the 1.25 GHz grade (ci-fast, the longest stream) and the bench followed by the mutants. The output of
+# the last two is kept in build/ci-fast.log and build/ci-bench.log and printed at the end. Every step runs,
+# and the target fails if any of them did.
 CI_FAST_LOG := build/ci-fast.log
-CI_MUTANTS_LOG := build/ci-mutants.log
+CI_BENCH_LOG := build/ci-bench.log
 ci:
 	@failed=""; \
-	$(MAKE) -k bench || failed="$$failed bench"; \
-	mkdir -p build; \
+	$(MAKE) eco-sources || failed="$$failed eco-sources"; \
+	mkdir -p build; rm -f $(CI_FAST_LOG).rc $(CI_BENCH_LOG).rc $(CI_BENCH_LOG).mutants.rc; \
 	{ $(MAKE) ci-fast > $(CI_FAST_LOG) 2>&1; echo $$? > $(CI_FAST_LOG).rc; } & fast=$$!; \
-	{ $(MAKE) mutants > $(CI_MUTANTS_LOG) 2>&1; echo $$? > $(CI_MUTANTS_LOG).rc; } & mutants=$$!; \
+	{ $(MAKE) -k bench > $(CI_BENCH_LOG) 2>&1; echo $$? > $(CI_BENCH_LOG).rc; \
+	  $(MAKE) mutants >> $(CI_BENCH_LOG) 2>&1; echo $$? > $(CI_BENCH_LOG).mutants.rc; } & bench=$$!; \
 	$(MAKE) place-tile || failed="$$failed place-tile"; \
 	$(MAKE) equiv-tile || failed="$$failed equiv-tile"; \
 	$(MAKE) eco-equiv-tile || failed="$$failed eco-equiv-tile"; \
@@ -135,9 +137,10 @@ ci:
 	$(MAKE) early-tile || failed="$$failed early-tile"; \
 	$(MAKE) eco-tile-views || failed="$$failed eco-tile-views"; \
 	$(MAKE) early-top || failed="$$failed early-top"; \
-	wait $$mutants; \
-	echo "ci: output of mutants"; cat $(CI_MUTANTS_LOG); \
-	[ "$$(cat $(CI_MUTANTS_LOG).rc 2>/dev/null)" = 0 ] || failed="$$failed mutants"; \
+	wait $$bench; \
+	echo "ci: output of bench and mutants"; cat $(CI_BENCH_LOG); \
+	[ "$$(cat $(CI_BENCH_LOG).rc 2>/dev/null)" = 0 ] || failed="$$failed bench"; \
+	[ "$$(cat $(CI_BENCH_LOG).mutants.rc 2>/dev/null)" = 0 ] || failed="$$failed mutants"; \
 	wait $$fast; \
 	echo "ci: output of ci-fast"; cat $(CI_FAST_LOG); \
 	[ "$$(cat $(CI_FAST_LOG).rc 2>/dev/null)" = 0 ] || failed="$$failed ci-fast"; \
