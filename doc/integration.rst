@@ -491,7 +491,8 @@ flat (own checks, ``make fast-checks``).
 
 Power rises with the clock. At the workload, run at 0.8 ns and timed at TT,
 the block takes 187.95 mW (each tile 20.70 mW), against 153.3 mW for
-release 1.1 at 1.0 GHz (whole sign-off runs of both grade configurations).
+release 1.1 at 1.0 GHz (``--release`` runs of both grade configurations in
+the release 1.2 run).
 The static drop at that power, every feed point at the nominal supply:
 
 .. list-table::
@@ -506,16 +507,16 @@ The static drop at that power, every feed point at the nominal supply:
      - 0.267% (1.87 mV)
      - 0.19% (1.30 mV)
      - 0.4%
-     - tile whole run, 1.25 GHz grade
+     - tile ``--release`` run, release 1.2
    * - Top grid
      - 1.60% (11.22 mV)
      - 1.57% (11.0 mV)
      - 2.0%
-     - block whole run, 1.25 GHz grade
+     - block ``--release`` run, release 1.2
    * - Block at each tile instance, at 1.25 times the power
      - 1.99% to 2.34%
      - 1.15% to 1.98%
      - 3.0%
-     - own checks (``make fast-checks``), 1.25 GHz grade
+     - own checks (``make fast-checks``), release 1.2
 
 The IR maps of the grade are among its views (``make views-fast``).

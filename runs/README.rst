@@ -494,3 +494,25 @@ of each run that decided something.
      - n/a
      - n/a
      - fast_grade.rst
+   * - CI from a clean clone, both grades, three streams from the start
+     - 37e5d4e
+     - both
+     - make ci passed in 16 min 52 s, beside the release run's block sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2.rst
+   * - release 1.2: make signoff with ``--release`` (four configurations), make views
+     - a76f747
+     - both
+     - ``--release`` of all four configurations, SIGNOFF PASS; own checks of both grades pass; 23 + 27 views
+     - +112.1 / +92.9 ps (1.0 GHz), +11.5 / +33.8 ps (1.25 GHz)
+     - 0
+     - +7.0 / +4.9 / +2.6 flat (1.0 GHz), +8.0 / +4.3 / +6.1 flat (1.25 GHz)
+     - 0
+     - 0
+     - die 8,120.48 and 84,402.1 um2 in both grades
+     - release_1_2.rst

@@ -433,3 +433,9 @@ flat hold of the scan enable in shift mode at FF, +1.9 ps into
 views), and the tile's setup on ``scan_in`` and ``tx_ready`` (+10.8 and
 +20.5 ps in ``make paths-fast``). The timing ECO stage of the block times
 the block with the tiles as views, so it does not see the flat reading.
+
+The release 1.2 run (``runs/release_1_2.rst``) repeated every check of this
+section from a clean clone: the bench, coverage, mutants and gate-level runs
+in the ``--release`` sign-off of both grade configurations, and the own
+gate-level checks in ``make fast-checks-tile fast-checks-top``; every one
+passed, and the ``record`` check held the bench's figures to those recorded.
