@@ -10,9 +10,12 @@ ECO_BENCH := $(addprefix $(ECO_SRC)/,tb/fcu_model_pkg.sv tb/fcu_tb.sv)
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied
 
-# Patched copies of the released RTL and testbench
+# Patched copies of the released RTL and testbench. The stamp hashes every released source by its own list,
+# not by TOP_RTL, which the 1.25 GHz grade's sub-makes set to the patched copies: hashed by that, the stamp
+# read as changed in those sub-makes and the copy was written again while other steps read it.
+ECO_RELEASED_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv rtl/*/*.f))
 $(ECO_SRC)/inputs.hash: FORCE
-	$(call update_stamp,$(call content_hash,$(TOP_RTL) tb/fcu_model_pkg.sv tb/fcu_tb.sv $(wildcard $(ECO_PATCHES))))
+	$(call update_stamp,$(call content_hash,$(ECO_RELEASED_SOURCES) tb/fcu_model_pkg.sv tb/fcu_tb.sv $(wildcard $(ECO_PATCHES))))
 
 $(ECO_SRC)/applied: $(ECO_SRC)/inputs.hash
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $@
