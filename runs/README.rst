@@ -516,3 +516,14 @@ of each run that decided something.
      - 0
      - die 8,120.48 and 84,402.1 um2 in both grades
      - release_1_2.rst
+   * - CI from a clean clone, both grades, after the patched copy's stamp fix
+     - 82205f8
+     - both
+     - make ci passed in 16 min 16 s, alone; the patched copy written once
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_2.rst

@@ -300,6 +300,10 @@ included, passed every time: at commit 8f0eee8 beside the block's sign-off in
 31 minutes 44 seconds; at commit 9fc7813, alone, in 28 minutes 49 seconds; and
 at commit 52cdde7, which runs the mutants beside the layout steps instead of
 before them, alone, in 25 minutes 27 seconds, still over the aim of 20.
+Commit 37e5d4e starts the grade's steps and the bench with the mutants
+beside the release 1.1 steps as soon as the patched sources are written; it
+passed in 16 minutes 52 seconds, beside the release 1.2 run's block sign-off
+(``release_1_2.rst``).
 
 
 Paths after

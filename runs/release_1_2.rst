@@ -50,8 +50,10 @@ commits up to the release commit changed the activity replay's cell models
 (read by the views only), records, documents, CI, and the ``make signoff``
 recipe, which now runs release 1.1's own checks beside the grade's two
 sign-offs (they read release 1.1's sign-off runs, which have ended by then)
-instead of after them. Later commits change CI and the records and documents,
-none of the files that the flows, views or sign-off read.
+instead of after them. Later commits change CI, the records and documents,
+and the content stamp of the patched RTL copy (commit 82205f8, below), which
+writes the same copy; none of them changes a file that a flow, view or
+sign-off step reads.
 
 Wall times
 ----------
@@ -214,8 +216,12 @@ Seen in the logs
   the patched copy, so the copy's content stamp, which hashes ``TOP_RTL``,
   reads as changed there. The files written are the same; a step that read
   the copy in the second that it was being written could have failed. None
-  did: the own checks passed. The stamp is not yet fixed, so ``make views``
-  and the own checks are best not run side by side.
+  did: the own checks passed. Commit 82205f8 hashes the released sources
+  by a list of their own, so that the stamp reads the same in every sub-make;
+  in a scratch copy the old stamp rewrote the copy under the grade's
+  ``TOP_RTL`` and the new one did not.
+  ``make ci`` at that commit, from a clean clone with an empty ``HOME``,
+  passed in 16 minutes 16 seconds and wrote the copy once.
 - The clone's first ``make views-1.1`` and the tile's ``--release`` run
   overlapped for 12 minutes, as the release 1.1 run's views and sign-off
   did.
