@@ -118,15 +118,20 @@ A core reset alone leaves the ``reg_clk`` side running. A request that is
 waiting when the core reset begins, and whose acknowledge has not been raised,
 stays pending and is executed once the reset ends. A write that had already
 been executed then executes a second time with the same data, which writes the
-same value. ``reg_ack`` is not raised while the ``reg_clk`` side sees the core
+same value. An access whose ``reg_ack`` is already high when the core reset
+begins is complete: ``reg_ack`` stays high until ``reg_req`` falls, and the
+access is not executed again, so a register that it wrote keeps its reset
+value. ``reg_ack`` is not raised while the ``reg_clk`` side sees the core
 reset. Because the two clocks are asynchronous, the ``reg_clk`` side sees a
 core reset up to three ``reg_clk`` cycles late; an acknowledge in that window
 belongs to an access that was executed before the reset began and returns its
 data.
 
-A register port reset alone drops ``reg_ack`` and ``reg_rdata`` to 0. If the
-requester still holds ``reg_req`` when the reset ends, the access is executed
-again.
+A register port reset alone drops ``reg_ack`` and ``reg_rdata`` to 0 at the
+second ``reg_clk`` edge after the edge that samples ``reg_rst_n`` low. An
+access sampled before that may still be executed once, whether or not
+``reg_req`` is held; if the requester still holds ``reg_req`` when the reset
+ends, the access is executed again.
 
 Link receive
 ------------
@@ -281,9 +286,11 @@ Every link offers the flow-status cells of the top's stream, which are the
 same for every link of the chip. A cell boundary of a link is a cycle in
 which it has no cell open (``tx_valid`` low, or beat 7 taken). The stream
 brings beat ``j`` of cell ``m`` into the tile's two-cell store at edge
-``8m + j``, counted from the tile's own input register. A link offers a beat
-one edge after it is stored at the earliest, so a link whose ``tx_ready`` is
-always high trails the stream by one beat and carries every cell.
+``8m + j``, counted from the tile's own input register. Each cell sent
+replaces the older of the two stored cells, and nothing is written while
+broadcasting is disabled. A link offers a beat one edge after it is stored at
+the earliest, so a link whose ``tx_ready`` is always high trails the stream by
+one beat and carries every cell.
 
 The start rule. At a cell boundary a link starts the newest cell of which at
 most five beats are stored, that is, it loads beat 0 of cell ``m`` no later
@@ -297,9 +304,13 @@ Invalidation. Within a cell a link waits as long as ``tx_ready`` is low. If a
 stall lasts so long that the stream overwrites a beat that the link has not
 yet loaded (16 beats behind), the link completes the cell from the store as
 it now stands and sends beat 7 with its check field inverted, so that the
-peer discards the cell. Such a cell counts as dropped. The check of a cell
-assembled from two cells could still match with a probability of about
-2^-24 after the inversion; this residual risk is accepted.
+peer discards the cell. Such a cell counts as dropped. A link therefore
+delivers cell ``m`` only if it loads its beat 7 by edge ``8m + 23``, at which
+the stream overwrites it; a beat loaded at the edge that overwrites it is
+still the old one. A link ready one cycle in four never does, and its peer
+receives only invalidated cells. The check of a cell assembled from two cells
+could still match with a probability of about 2^-24 after the inversion; this
+residual risk is accepted.
 
 Drops. Each dropped or invalidated cell is reported once. A link reports at
 most one drop per cycle and holds a second one for the next cycle. Each tile
@@ -477,7 +488,8 @@ tiles receive the same stream, and each link offers it as described above.
      - Type, 1.
    * - 0
      - ``[27:24]``
-     - Sequence, the cell counter modulo 16.
+     - Sequence, the number of cells sent since reset (``CELL_COUNT`` before
+       this cell) modulo 16.
    * - 0
      - ``[23:22]``
      - Number of valid slots, 0 to 3.
@@ -525,12 +537,13 @@ taken from the same snapshot. A segment that changes
 after it is taken becomes pending again and goes in a later cell.
 
 The cell boundary is the edge at which the cell is loaded, four edges before
-its beat 0 reaches ready links, and the pending flags, the bitmap and the
-control bits are taken as they stand after the edge before it. A segment sent
-on the spine at edge ``s`` is pending and in the bitmap after edge ``s+2``, so
-it is in the first cell whose beat 0 reaches ready links at edge ``s+7`` or
-later, unless other pending segments fill the slots. For a depth sampled at
-edge ``e`` that is the cell launched at edge ``e+9`` to ``e+16``.
+its beat 0 reaches ready links, and the pending flags, the bitmap and
+broadcast enable are taken as they stand after the edge before it, and refresh
+enable as it stands after the edge two before it. A segment sent on the
+spine at edge ``s`` is pending and in the bitmap after edge ``s+2``, so it is
+in the first cell whose beat 0 reaches ready links at edge ``s+7`` or later,
+unless other pending segments fill the slots. For a depth sampled at edge
+``e`` that is the cell launched at edge ``e+9`` to ``e+16``.
 
 - With refresh enabled, slot C carries the next segment of the refresh
   sequence and slots A and B take pending segments. The refresh slot sends
@@ -538,11 +551,11 @@ edge ``e`` that is the cell launched at edge ``e+9`` to ``e+16``.
   and A and B take other segments.
 - With refresh disabled, slots A, B and C all take pending segments.
 - Pending segments are taken in round-robin order: the search starts after
-  the last segment taken by a slot A, B or C from the pending set (at segment
-  0 after reset), and goes up from there, modulo 16. Slots are filled in
-  order A, B, C; unused ones are empty. The refresh slot is not taken from
-  the pending set and does not move the search, even when it clears a
-  pending flag.
+  the last segment taken by a slot A, B or C from the pending set, and goes up
+  from there, modulo 16; the first search after reset starts at segment 0.
+  Slots are filled in order A, B, C; unused ones are empty. The refresh slot
+  is not taken from the pending set and does not move the search, even when
+  it clears a pending flag.
 
 The refresh sequence is 17 cells long: segments 0 to 15 and then one repeat,
 and the repeated segment moves on by one with every pass (0 in the first pass
@@ -676,15 +689,30 @@ Threshold ``i`` belongs to priority ``i[3:2]`` and pair ``i[1]`` (0 for A,
 1 for B); ``i[0]`` selects on (0) or off (1). Reset values: pair A on 512,
 off 384; pair B on 768, off 640, for every priority.
 
+Counters. A read executed at edge ``x`` returns in ``CELL_COUNT`` and
+``SEGMENT_COUNT`` the cells and slots of every cell boundary before ``x``, and
+in ``DROP_COUNT`` and ``ERROR_COUNT`` the drops and receive error events
+decided at edge ``x-5`` or earlier: a receive error at the edge that samples
+its beat, a passed-over cell at edge ``8m + 5``, an invalidation at the edge at
+which the stream overwrites the beat. The second of two drops on a link in one
+cycle counts one edge later.
+
 Broadcast enable. When it is cleared, the cell being sent is completed and no
 further cell is started; pending flags keep collecting changes. When it is
 set again, cells restart at the next cell boundary of the beat counter.
-Both control bits act from the first cell boundary after the edge at which
-the write executes, so a cell whose beat 0 reaches ready links 5 or more
-edges after that edge sees the new value.
+Broadcast enable acts from the first cell boundary after the edge at which
+the write executes, and refresh enable from the first boundary at least two
+edges after it, so a cell whose beat 0 reaches ready links 5 or more edges
+after that edge sees the new broadcast bit, and 6 or more edges after it the
+new refresh bit.
 
 Age interval. A tick is sent to every tile once every ``AGE_INTERVAL``
-cycles. A write restarts the interval count.
+cycles. A write restarts the interval count: after a write executed at edge
+``x``, the mask tables age at edge ``x + AGE_INTERVAL + 3`` and every
+``AGE_INTERVAL`` edges after (never if it is 0), and an age of the old count
+due by edge ``x + 2`` still happens. After a reset released at edge ``e+5``
+(see Reset behaviour) the first age is at edge ``e + 7 + AGE_INTERVAL``
+(``e + 1031``). Every tile ages at the same edge.
 
 Threshold writes. A write reaches every tile and every queue at the same
 edge. That edge lies after ``reg_req`` rises and before ``reg_ack`` rises:
