@@ -201,6 +201,8 @@ RTL copies.
 The RTL reads refresh enable in the cycle before the boundary, one edge
 earlier than broadcast enable. Since the RTL raises ``reg_ack`` at least 9
 edges after it executes a write, no cell at the ports can show the difference.
+(That is wrong for a write executed at the edge before a boundary: see
+Interface statements after release 1.2, below.)
 The counter windows (16 and 24 edges) and the age tick window rest on delays
 that the interface leaves to the implementation, and were not changed.
 
@@ -439,3 +441,101 @@ section from a clean clone: the bench, coverage, mutants and gate-level runs
 in the ``--release`` sign-off of both grade configurations, and the own
 gate-level checks in ``make fast-checks-tile fast-checks-top``; every one
 passed, and the ``record`` check held the bench's figures to those recorded.
+
+Interface statements after release 1.2
+--------------------------------------
+
+Read: the RTL of release 1.1, which both grades build (``rtl/`` with
+``eco/rtl.patch``), followed stage by stage from the register or port
+concerned to the port where the effect shows, and the model of the patched
+bench. Run: ``make bench`` at commit d0c3941 (``--only
+lock,design,bench,coverage`` of ``signoff/fcu_tile_eco.toml`` and
+``fcu_top_eco.toml``, 4 min 44 s together), whose RTL and bench are those of
+release 1.2: both PASS, 15 and 16 bench items, coverage passing. No RTL,
+constraint, flow or layout changed. The Champagne-FCU interface was corrected
+in one statement and completed in nine points; each added statement is what
+the RTL does, as read here. None of them was simulated at its exact edge
+beyond what the bench below checks.
+
+Corrected, refresh enable. The interface had both control bits act from the
+first cell boundary after the write's executing edge. The packer registers
+its slot choice, the refresh slot included, at the edge before the boundary
+(beat index 6 of the sender's beat counter), from refresh enable as it stood
+after the edge two before the boundary; the sender starts the cell from
+broadcast enable as it stood after the edge before it. A ``CONTROL`` write
+executed at the edge before a boundary therefore gives a cell that follows
+the new broadcast bit and the old refresh bit, and the next cell follows
+both. Each cell is still whole and self-consistent. The sentence above in
+this record, that no cell at the ports can show the difference, is wrong for
+such a write: the model keeps a packer for each refresh value while the write
+may be executing, so either outcome passed.
+
+Completed, each from the RTL:
+
+- Delivering a cell, and a load at the overwrite edge (Link transmit,
+  Invalidation). Beat 7 of cell ``m`` is
+  overwritten at edge ``8m + 23``; the transmit slice sees the write through
+  its registered write slot a cycle later, so a load at that edge still takes
+  the old beat. A link ready every fourth cycle loads beat 7 at ``8m + 26`` at
+  the earliest. In ``test=stalls`` at both levels, link 18, ready every
+  fourth cycle from edge 4392 to 5201, started 26 cells and had 25 (seed 1)
+  or 24 (seed 2) of them invalidated; its peer model received 2 cells in
+  that span, which were not traced here to the cells under way when the phase
+  began. Link 17, ready every third cycle, had 32 of 34 invalidated with
+  seed 1 and none of 34 with seed 2: the outcome there depends on the phase.
+- The two-cell store (Link transmit). The half that is written flips with
+  each beat 0 written, and the top writes the stream only while it sends
+  cells.
+- Sequence (Flow-status cells, beat 0). The sender takes the low four bits of
+  its cell counter, which counts the cells started.
+- Counter latency (Registers). A drop or error decided at edge ``d`` is in the
+  link's event register at ``d+1``, the tile's count (``st_drop``,
+  ``st_rx_error``) at ``d+2``, the station's step register at ``d+3`` and the
+  counter at ``d+4``; a read executed at ``x`` takes the counter as it stood
+  after ``x-1``. The cell and slot counters step at the boundary edge.
+- Age interval phase (Registers). A write executed at ``x`` clears the
+  interval count and drops a tick that would be registered at ``x``; the next
+  tick is registered at ``x + AGE_INTERVAL``, the station registers it one
+  edge later, the tile's mask table one more, and the entries age at the
+  third edge. After a reset the count is 1 after edge ``e+5``, so the first
+  tick is registered at ``e + 4 + AGE_INTERVAL``.
+- Register port reset (Reset behaviour). ``reg_rst_n`` passes two
+  ``reg_clk`` stages, so the synchronous reset of ``reg_ack`` and
+  ``reg_rdata`` acts at the second edge after the sampling one; the core side
+  sees a request taken before the reset through its own two stages after the
+  ``reg_clk`` side has dropped it, and may execute it once.
+- Core reset with ``reg_ack`` high (Reset behaviour). The ``reg_clk`` side
+  dropped its request level when it raised ``reg_ack``, so the core has
+  nothing to execute after the reset, and ``reg_ack`` falls only once
+  ``reg_req`` and the completion are both low.
+- First search after reset (Packing). The last-segment register resets to
+  15, so segment 0 is the first candidate.
+
+What the bench holds of these (read in the model; the bench is the released
+one and was not changed):
+
+- Held at every cycle: the sequence field and the first search after reset
+  (the model's reference packer, from beat 0 of every cell), the store's
+  halves by cells sent and the invalidation edge (the model's transmitters
+  index the store by cells sent and are compared with every link's outputs
+  every cycle), ``reg_ack`` and ``reg_rdata`` low from the second ``reg_clk``
+  edge of a register port reset, and an access acknowledged before a core
+  reset not executed again (the model's register windows judge the read that
+  follows; in the sweep of ``test=resets`` the writes acknowledged before the
+  core reset, 23 to 47 cycles in, read back their reset values). Which of
+  those resets began while ``reg_req`` was still held was not traced.
+- Weakness: refresh enable. The model requires the new refresh bit from the
+  boundary after the latest executing edge (8 edges before ``reg_ack``), one
+  edge early for refresh enable. The RTL executes 12 edges before
+  ``reg_ack`` (9 at least in the reset runs), so no run meets that edge, but a
+  design executing at the latest edge that the interface allows would fail a
+  ``CONTROL`` write landing there. Between the earliest and that edge the
+  model accepts either refresh value, so the bench does not hold the edge
+  that the interface now states.
+- Weakness: the counters are held to windows of 16 edges (cells and slots)
+  and 24 edges (drops and errors) around the executing edge, and the age
+  ticks to a window of 2 edges early and 10 late, not to the edges now
+  stated.
+- Weakness: the bench's requester holds ``reg_req`` until ``reg_ack``
+  rises, so no run drops ``reg_req`` during a register port reset, and the
+  single execution in that case is read from the RTL only.
