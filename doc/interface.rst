@@ -307,10 +307,10 @@ it now stands and sends beat 7 with its check field inverted, so that the
 peer discards the cell. Such a cell counts as dropped. A link therefore
 delivers cell ``m`` only if it loads its beat 7 by edge ``8m + 23``, at which
 the stream overwrites it; a beat loaded at the edge that overwrites it is
-still the old one. A link ready one cycle in four never does, and its peer
-receives only invalidated cells. The check of a cell assembled from two cells
-could still match with a probability of about 2^-24 after the inversion; this
-residual risk is accepted.
+still the old one. A link ready in every fourth cycle and no other never
+does, and its peer receives only invalidated cells. The check of a cell
+assembled from two cells could still match with a probability of about 2^-24
+after the inversion; this residual risk is accepted.
 
 Drops. Each dropped or invalidated cell is reported once. A link reports at
 most one drop per cycle and holds a second one for the next cycle. Each tile
@@ -537,13 +537,13 @@ taken from the same snapshot. A segment that changes
 after it is taken becomes pending again and goes in a later cell.
 
 The cell boundary is the edge at which the cell is loaded, four edges before
-its beat 0 reaches ready links, and the pending flags, the bitmap and
-broadcast enable are taken as they stand after the edge before it, and refresh
-enable as it stands after the edge two before it. A segment sent on the
-spine at edge ``s`` is pending and in the bitmap after edge ``s+2``, so it is
-in the first cell whose beat 0 reaches ready links at edge ``s+7`` or later,
-unless other pending segments fill the slots. For a depth sampled at edge
-``e`` that is the cell launched at edge ``e+9`` to ``e+16``.
+its beat 0 reaches ready links. The pending flags, the bitmap and broadcast
+enable are taken as they stand after the edge before it, and refresh enable as
+it stands after the edge two before it. A segment sent on the spine at edge
+``s`` is pending and in the bitmap after edge ``s+2``, so it is in the first
+cell whose beat 0 reaches ready links at edge ``s+7`` or later, unless other
+pending segments fill the slots. For a depth sampled at edge ``e`` that is
+the cell launched at edge ``e+9`` to ``e+16``.
 
 - With refresh enabled, slot C carries the next segment of the refresh
   sequence and slots A and B take pending segments. The refresh slot sends
